@@ -65,7 +65,7 @@ set congestion_iterations 8         ;# each rip-up pass took 1.5 to 5 minutes on
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
-set droute_iterations 1             ;# the router runs iterations 0 to 1, which bounds the first pass on a design that global route leaves overflowed
+set droute_iterations 0             ;# the router runs its initial iteration only, which bounds the first pass on a design that global route leaves overflowed
 
 # FINISH
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
