@@ -49,6 +49,25 @@ proc trace {net} {
   return $result
 }
 
+# The port that a net carries, looking back through buffers and inverters, or "" for a cell's output.
+proc source_port {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set iterm [driver $net]
+    if {$iterm eq "" || ![is_buffer [$iterm getInst]]} { return "" }
+    set input ""
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} { set input [$other getNet] }
+    }
+    if {$input eq ""} { return "" }
+    set net $input
+  }
+  return ""
+}
+
+# Clocks, resets and test controls split at their pins, so no cell on their way serves two copies.
+set control_ports {clk pclk rst_n presetn scan_en test_mode}
+
 run_check shared_logic 0 {
   # NETLIST
   set netlist [read_netlist [input_file CHECKS_NETLIST]]
@@ -90,8 +109,8 @@ run_check shared_logic 0 {
 
   # LOADS ACROSS COPIES
   # A copy may reach another copy only on a cross-copy net that its own cell drives, through buffers of its own
-  # or of the receiving copy. A top-level cell may feed several copies only when it buffers a port or ties a
-  # constant: port, reset, scan-enable and clock-tree buffers, and tie cells.
+  # or of the receiving copy. A top-level cell may feed several copies only when it buffers a data port or ties
+  # a constant, and never on a clock, reset or test control.
   set nets 0
   set crossings 0
   set port_fanouts 0
@@ -118,7 +137,10 @@ run_check shared_logic 0 {
       }
     } elseif {[llength $reached] > 1} {
       set tie [expr {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match *__conb_* [[$inst getMaster] getName]]}]
-      if {$tie || ([is_buffer $inst] && [lindex [trace $net] 0] eq "port")} {
+      set port [expr {[is_buffer $inst] ? [source_port $net] : ""}]
+      if {$port in $::control_ports} {
+        lappend problems "top-level [$inst getName] on $port feeds $reached on [$net getName]"
+      } elseif {$tie || ([is_buffer $inst] && [lindex [trace $net] 0] eq "port")} {
         incr port_fanouts
       } else {
         lappend problems "top-level [$inst getName] feeds $reached on [$net getName]"

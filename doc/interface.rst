@@ -52,7 +52,9 @@ Request layout:
 bits      field        meaning
 ========= ============ ======================================================
 19:0      ``vpn``      virtual page number (VA[31:12])
-28:20     ``asid``     address space identifier
+27:20     ``asid``     address space identifier (the cores implement eight
+                       ASID bits)
+28        reserved     ignored
 50:29     ``root``     root page-table PPN, from satp
 54:51     ``tag``      request tag, echoed in the response
 56:55     ``kind``     0 translate, 1 invalidate by VA, 2 invalidate by ASID,
@@ -99,14 +101,18 @@ EXOKAY ends it with an access fault. The MMU checks no permission and never
 writes a PTE. U, X, W, R, G and D are returned for the core to check.
 
 Valid leaves are cached in the TLB and valid level-1 pointers in the walk
-cache. Faults are never cached. Every translation returned is the content of
+cache. Faults are never cached. Every cached entry belongs to the port that
+asked for it, global entries too, and a request uses only its own port's
+entries. Cores may therefore use one ASID for different address spaces, as
+hart-local ASIDs allow. Every translation returned is the content of
 the page tables at some time after the request was accepted, or an entry
 cached before that which no completed invalidation has removed (see Ordering).
 
 A port may have several requests outstanding, and responses to one port can
-return in any order. The tag identifies them. Requests to the same page from
-several ports, or from one port, are answered once each. While the first of
-them walks, the others wait for that walk and are answered from its result.
+return in any order. The tag identifies them. Requests from one port to the
+same page are answered once each. While the first of them walks, the others
+wait for that walk and are answered from its result. A request never waits on
+another port's walk, so each port walks a page for itself.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -121,7 +127,8 @@ kind          entries removed
 3, all        every TLB and walk-cache entry
 ============= ================================================================
 
-``root`` is ignored, and ``vpn`` too for kinds 2 and 3. The response has
+An invalidation removes these entries for every port, whichever port sent
+it. ``root`` is ignored, and ``vpn`` too for kinds 2 and 3. The response has
 ``inval`` set and the request's tag. It is sent after the entries are
 removed, and after every walk that was in progress when the invalidation was
 accepted has answered its requests. A request accepted after that response
@@ -158,8 +165,9 @@ Ordering
 
 Where requests meet on one address or resource, the outcome is:
 
-- Two ports, or one port twice, on one page that misses: one walk, each
-  request answered once from its result. The order of their responses is free.
+- One port twice on one page that misses: one walk, each request answered
+  once from its result. The order of the responses is free.
+- Two ports on one page that misses: one walk for each port, in either order.
 - A miss accepted while a fill of that page is being written: it either hits
   the new entry or waits for the walk and receives its result.
 - A translation accepted before an invalidation's response may see the entry
@@ -271,7 +279,9 @@ initializing ends at once with ``apb_pslverr`` and has no effect.
 
 ``presetn`` alone resets the APB side. While it is low ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are low and no transfer is taken. The core
-domain runs on. A write in progress at the reset either takes effect or not.
+domain runs on. A write in progress at the reset either takes effect with the
+address and data of its transfer or has no effect, whatever the master does
+with its outputs during the reset.
 
 The first request after ``rst_n`` misses, whatever the TLB's power-up
 contents.

@@ -57,40 +57,45 @@ The flops below are not voted. Each one either holds a comparison of all
 three copies, is rewritten before its value can spread, or has the same next
 value in every copy.
 
-==================================== ================ =========================================
-state                                module           reason
-==================================== ================ =========================================
-both stages of every two-flop        ``mmu_sync``     a voter between the stages would sit on
-synchronizer (resets, APB request,                    the metastability path, and the copies
-acknowledge, core ready)                              may resolve a level a cycle apart. The
-                                                      outputs of the reset and request
-                                                      synchronizers are voted, and the
-                                                      bridge's synchronizers feed its voted
-                                                      state.
-``err_hit`` and the counted voters'  ``mmu_copy``,    loaded from a comparison of all three
-chunk flags (``chunk_q``)            ``tmr_vote``     copies and read only by the voted
-                                                      counters, so an upset adds at most one
-                                                      count
-scrubber word flags and their        ``mmu_scrubber`` as for the chunk flags
+==================================== ================== =========================================
+state                                module             reason
+==================================== ================== =========================================
+both stages of every two-flop        ``mmu_sync``       a voter between the stages would sit on
+synchronizer (resets, APB request,                      the metastability path, and the copies
+acknowledge, core ready)                                may resolve a level a cycle apart. The
+                                                        outputs of the reset and request
+                                                        synchronizers are voted, and the
+                                                        bridge's synchronizers feed its voted
+                                                        state.
+``err_hit`` and the counted voters'  ``mmu_copy``,      loaded from a comparison of all three
+chunk flags (``chunk_q``)            ``tmr_vote``       copies and read only by the voted
+                                                        counters, so an upset adds at most one
+                                                        count
+scrubber word flags and their        ``mmu_scrubber``   as for the chunk flags
 qualifier (``rewrite_differ_q``)
-APB capture (``pwrite_q``,           ``mmu_regfile``  each copy loads them when its voted,
-``word_q``, ``pwdata_q``)                             synchronized request rises. An upset is
-                                                      outvoted one stage later in the
-                                                      register file.
-raw capture (``tag_q``,              ``mmu_lookup``   loaded through the raw-word voter at
-``trans_q``)                                          the end of a read cycle and used in the
-                                                      next cycle or during a scrub visit. An
-                                                      upset reaches only that copy's use,
-                                                      where it is outvoted or corrected by
-                                                      SEC-DED.
-own raw words (``own_tag_q``,        ``mmu_lookup``   kept only for the copy's comparison
-``own_trans_q``)                                      with the voted words. An upset causes
-                                                      at most one needless scrub visit.
-``r_ready_q``                        ``mmu_walker``   its next value is the same constant in
-                                                      every copy, and it is voted at the pin
-refill stages                        ``mmu_refill``   outside the copies, a plain pipeline
-                                                      without reset
-==================================== ================ =========================================
+bridge's held write, address and     ``mmu_apb_bridge`` loaded from the pins in a transfer's
+write data                                              setup phase and read by the core side
+                                                        only under that transfer's request.
+                                                        An upset reaches one copy's capture
+                                                        and is outvoted in the register file.
+APB capture (``pwrite_q``,           ``mmu_regfile``    each copy loads them when its voted,
+``word_q``, ``pwdata_q``)                               synchronized request rises. An upset is
+                                                        outvoted one stage later in the
+                                                        register file.
+raw capture (``tag_q``,              ``mmu_lookup``     loaded through the raw-word voter at
+``trans_q``)                                            the end of a read cycle and used in the
+                                                        next cycle or during a scrub visit. An
+                                                        upset reaches only that copy's use,
+                                                        where it is outvoted or corrected by
+                                                        SEC-DED.
+own raw words (``own_tag_q``,        ``mmu_lookup``     kept only for the copy's comparison
+``own_trans_q``)                                        with the voted words. An upset causes
+                                                        at most one needless scrub visit.
+``r_ready_q``                        ``mmu_walker``     its next value is the same constant in
+                                                        every copy, and it is voted at the pin
+refill stages                        ``mmu_refill``     outside the copies, a plain pipeline
+                                                        without reset
+==================================== ================== =========================================
 
 The raw-capture registers sit behind clock gates that open only when stage 2
 reads, and they have no hold multiplexer and no parity compare. This keeps the
@@ -146,7 +151,8 @@ TLB               256 sets of 2 ways, one macro per way. Word 2s is the tag
 pending-miss      4 entries of one request each, the walk owner, its waiters
 queue             and misses held for the next walk
 walker            one two-level walk at a time, one AXI read outstanding, walk
-                  cache of 4 level-1 pointers
+                  cache of 4 level-1 pointers keyed by port, ASID and
+                  VPN[19:10]
 invalidation      one invalidation at a time, single-set clear or sweep of 256
 unit              sets, 16-bit megapage filter
 scrubber          one set every ``SCRUB_INTERVAL`` cycles, check visits and
@@ -159,9 +165,11 @@ APB bridge        the copy's own ``pclk`` bridge, voted in the ``pclk`` domain
 
 TLB words are 26 data bits and 6 SEC-DED check bits, which is a (32,26)
 Hamming code with an overall parity bit (data in bits 25:0, check bits in 30:26,
-overall parity in bit 31). The tag word holds valid, VPN[19:8], ASID, G,
-megapage, D and a spare bit. The translation word holds the PPN, U, X, W and
-R. Port 0 of each macro (read-write) reads the tag word and port 1 (read-only)
+overall parity in bit 31). The tag word holds valid, VPN[19:8], ASID[7:0],
+the port that filled it, G, megapage and D. The translation word holds the
+PPN, U, X, W and R. A way hits when it is valid and its port and VPN match the
+request's, and its ASID matches or G is set. The port is part of every match,
+because ASIDs are local to a core. Bit 8 of the request's ASID is ignored. Port 0 of each macro (read-write) reads the tag word and port 1 (read-only)
 reads the translation word in the same cycle, and every write goes through
 port 0. A megapage is stored as the 4 KiB piece that was asked for, with the
 megapage flag set. A leaf with A clear ends its walk with a page fault, so it
@@ -264,8 +272,8 @@ Pending-miss queue and walks
 ----------------------------
 
 An entry holds one request (VPN, ASID, root, tag, port) and its state. The
-*owner* has the walk in progress. A *waiter* waits on the owner of the same VPN
-and ASID. A *held* miss waits for the walker to go idle.
+*owner* has the walk in progress. A *waiter* waits on the owner of the same VPN,
+ASID and port. A *held* miss waits for the walker to go idle.
 
 - A miss is matched in stage 3 against the live walk only, together with the
   queue update. This is one of the paths the state vote must close in one
@@ -437,16 +445,25 @@ Resets
 two-flop synchronizer in each copy. Each copy votes the three synchronizer
 outputs, so the copies leave reset on the same edge.
 
+``rst_n``, ``presetn``, ``pclk``, ``scan_en`` and ``test_mode`` split at their
+pins like ``clk``, into one buffer tree for each copy and one for the
+top-level cells that use them. A transient on one tree then reaches one copy,
+and the vote outweighs it. A buffer shared by the copies would reset or load
+all three at once.
+
 APB crossing
 ~~~~~~~~~~~~
 
 A transfer crosses with a four-phase handshake. Each copy's bridge raises a
-request level. Each copy synchronizes its own bridge's request in two flops and
-votes the three results, so all copies act on the same edge. On the next edge
-each copy captures ``apb_pwrite``, ``apb_paddr[11:2]`` and
-``apb_pwdata[15:0]`` from the pins, which APB holds stable until
-``apb_pready``, and the register file decodes the captured values in the
-following cycle. Each bridge synchronizes its own copy's acknowledge. The read
+request level. In the setup phase each bridge loads ``apb_pwrite``,
+``apb_paddr[11:2]`` and ``apb_pwdata[15:0]`` into ``pclk`` flops without
+reset, and raises its request on the next edge. These flops load only while
+the bridge is idle and out of reset, so they hold their values while
+``presetn`` is low, whatever the master does with its outputs then. Each copy
+synchronizes its own bridge's request in two flops and votes the three results,
+so all copies act on the same edge. On the next edge each copy captures its own
+bridge's held write, address and write data, and the register file decodes
+them in the following cycle. Each bridge synchronizes its own copy's acknowledge. The read
 data is held in the copies until the request falls and reaches ``apb_prdata``
 through the top voter. A mapped transfer thus takes the synchronizer, one
 capture cycle and one access cycle on the core side, and the acknowledge
@@ -459,7 +476,8 @@ signal                           direction    synchronizer
 request level                    pclk to clk  two flops per copy, then voted
 acknowledge level                clk to pclk  two flops per bridge
 core-ready status                clk to pclk  two flops per bridge
-write, address, write data       pins to clk  none, captured under the request
+write, address, write data       pclk to clk  none, held in the bridge and
+                                              captured under the request
 read data                        clk to pclk  none, stable until the request
                                               falls
 ``rst_n``                        async to clk two flops per copy, then voted

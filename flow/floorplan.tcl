@@ -227,6 +227,12 @@ place_edge_pins bottom [port_names {scan_* test_mode}] $corridor_west [expr {$re
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+# CONTROL INPUTS
+# The resets and test mode split at their pins like scan_en and the clocks.
+foreach port {rst_n presetn test_mode} {
+  split_port $port $scan_enable_buffer {u_copy0 u_copy1 u_copy2}
+}
+
 # TOP-LEVEL LOGIC
 # The output voters, input buffers and scan-enable root are marked, which keeps the assignment of new cells
 # from pulling them, or the buffers that they drive, into a copy.

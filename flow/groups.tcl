@@ -179,3 +179,50 @@ proc assign_new_cells {} {
   utl::info FLW 20 "$added new cells joined their copy's group"
 }
 
+
+# CONTROL INPUT ROOTS
+# A control input splits at its pin into one root buffer for each owner of its loads, and the pin net keeps only
+# the roots. A root of a copy joins that copy's group, so a transient on any buffer below the pin reaches one
+# copy. Every owner named gets a root, also one with no loads yet, for scan flops that are connected later.
+proc port_owner {inst} {
+  if {[regexp {^(u_copy[012])/} [$inst getName] -> owner]} { return $owner }
+  return top
+}
+
+proc split_net {port owner} {
+  set prefix [expr {$owner eq "top" ? "" : "$owner/"}]
+  set net [[ord::get_db_block] findNet "${prefix}${port}_tree"]
+  if {$net eq "NULL"} { utl::error FLW 60 "no root net of $port for $owner" }
+  return $net
+}
+
+proc split_port {port master_name owners} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads [dict create]
+  foreach owner $owners { dict set loads $owner {} }
+  foreach iterm [$port_net getITerms] {
+    set owner [port_owner [$iterm getInst]]
+    if {![dict exists $loads $owner]} { utl::error FLW 62 "$port has a load in $owner, which has no root" }
+    dict lappend loads $owner $iterm
+  }
+  foreach owner [dict keys $loads] {
+    set prefix [expr {$owner eq "top" ? "" : "$owner/"}]
+    set root [odb::dbInst_create $block $master "${prefix}${port}_root"]
+    set net [odb::dbNet_create $block "${prefix}${port}_tree"]
+    foreach iterm [dict get $loads $owner] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $net
+    if {$owner eq "top"} {
+      mark_top_level $root
+    } else {
+      [$block findGroup [string map {u_ ""} $owner]] addInst $root
+    }
+    utl::info FLW 61 "$port root for $owner: [llength [dict get $loads $owner]] loads"
+  }
+  $port_net setDoNotTouch 1
+}

@@ -19,6 +19,10 @@ shared_logic              a copy-1 flop fed from a copy-0 net that     ``FAIL 1 
                           is not a cross-copy net
 shared_logic              netlist with u_copy1 an instance of          ``FAIL 1 0``
                           mmu_copy_0
+shared_logic              placed database of the first full pass,      ``FAIL 4 0`` (input buffers on
+                          whose flow still buffered ``rst_n``,         ``presetn``, ``rst_n`` and ``test_mode``
+                          ``presetn``, ``test_mode`` and ``scan_en``   feed all three copies, and a repair
+                          at their pins                                buffer on ``scan_en`` feeds two)
 outline                   die changed to 1.40:1                        ``FAIL util=46.02%,core=1.5001,die=1.4000``
 hold_buffers              4,000 extra hold buffers                     ``FAIL 6.68% 6%``
 clock_skew                placed database with ideal clocks            ``FAIL ideal 0.25ns``
@@ -27,6 +31,11 @@ any                       a check stopped by its time-out              ``FAIL ex
 check-floorplan chains    placed database of run 006, not stitched     ``FAIL scan_chains: 0 of 17 scan outputs
                                                                        end a chain``
 ========================= ============================================ ==========================================
+
+The control-port rule of shared_logic (no top-level cell on a clock, reset
+or test control may feed two copies) was judged on a real database rather
+than a doctored one: it fails on the placement of the first full pass (run
+009) and passes on the same netlist placed with the split control inputs.
 
 On the placed database of run 005, before the flow marked its top-level
 cells, copy_regions failed for real (239 output voters and their buffers had
