@@ -6,7 +6,8 @@ package mmu_reference_pkg;
     logic [1:0]  kind;
     logic [3:0]  tag;
     logic [21:0] root;
-    logic [8:0]  asid;
+    logic        spare;     // bit 28, ignored
+    logic [7:0]  asid;
     logic [19:0] vpn;
   } request_t;
 
@@ -72,7 +73,7 @@ package mmu_reference_pkg;
   typedef struct {
     logic [1:0]  kind;
     logic [19:0] vpn;
-    logic [8:0]  asid;
+    logic [7:0]  asid;
     longint      accepted;
     longint      answered;
   } invalidation_t;
@@ -222,7 +223,7 @@ package mmu_reference_pkg;
   // MMU
   class mmu_reference;
     version_t        memory [logic [33:0]][$];
-    logic [21:0]     roots [logic [8:0]];
+    logic [29:0]     spaces [4][$];   // {ASID, root} pairs each port has used
     invalidation_t   done [$];
     pending_t        pending [4][16];
     register_model   registers;
@@ -268,15 +269,18 @@ package mmu_reference_pkg;
       return memory[address][index];
     endfunction
 
+    // First time at which a version is no longer acceptable
+    function longint end_of(logic [33:0] address, int index);
+      return index + 1 < versions(address) ? version_at(address, index + 1).start + OVERLAP : NEVER;
+    endfunction
+
     // Earliest time not before `from` at which a version was current, or -1
     function longint live_from(logic [33:0] address, int index, longint from, longint latest);
       longint first;
-      longint last;
       first = version_at(address, index).start;
-      last = index + 1 < versions(address) ? version_at(address, index + 1).start + OVERLAP : NEVER;
       if (from > first)
         first = from;
-      return (first < last && first <= latest) ? first : -1;
+      return (first < end_of(address, index) && first <= latest) ? first : -1;
     endfunction
 
     // REQUESTS
@@ -285,8 +289,8 @@ package mmu_reference_pkg;
         return $sformatf("port %0d tag %0d accepted while still outstanding", port, request.tag);
       pending[port][request.tag] = '{1'b1, request, now, reads_issued};
       accepted_count++;
-      if (request.kind == TRANSLATE)
-        roots[request.asid] = request.root;
+      if (request.kind == TRANSLATE && !({request.asid, request.root} inside {spaces[port]}))
+        spaces[port].push_back({request.asid, request.root});
       return "";
     endfunction
 
@@ -316,7 +320,7 @@ package mmu_reference_pkg;
         dropped_count += pending[port][tag].busy;
         pending[port][tag].busy = 1'b0;
       end
-      done.push_back('{BY_ALL, 20'd0, 9'd0, now, now});
+      done.push_back('{BY_ALL, 20'd0, 8'd0, now, now});
       registers.reset();
     endfunction
 
@@ -345,9 +349,24 @@ package mmu_reference_pkg;
       return start;
     endfunction
 
-    // Every translation the walk from `root` gave between the window start and now
-    function void walk_outcomes(request_t request, logic [21:0] root, longint accepted, longint now, bit own,
-                                ref response_t found [$]);
+    // Whether a level-1 pointer of `asid` read at `read` can still be in the walk cache at `used`
+    function bit pointer_kept(logic [19:0] vpn, logic [7:0] asid, longint read, longint used);
+      foreach (done[k]) begin
+        if (done[k].accepted <= read || done[k].answered > used)
+          continue;
+        case (done[k].kind)
+          BY_ALL:  return 1'b0;
+          BY_ASID: if (done[k].asid == asid) return 1'b0;
+          BY_VA:   if (done[k].vpn[19:10] == vpn[19:10]) return 1'b0;
+          default: ;
+        endcase
+      end
+      return 1'b1;
+    endfunction
+
+    // Every translation the walk from `root` under `asid` gave between the window start and now
+    function void walk_outcomes(request_t request, logic [21:0] root, logic [7:0] asid, longint accepted,
+                                longint now, bit own, ref response_t found [$]);
       logic [33:0] address1;
       logic [33:0] address0;
       version_t    pte1;
@@ -357,6 +376,7 @@ package mmu_reference_pkg;
       longint      start;
       longint      time1;
       longint      time0;
+      longint      last1;
 
       address1 = level1_address(root, request.vpn);
       for (int i = 0; i < versions(address1); i++) begin
@@ -383,18 +403,30 @@ package mmu_reference_pkg;
           if (time1 < 0)
             continue;
           time0 = live_from(address0, j, time1, now);
-          if (time0 >= 0)
-            found.push_back(outcome0.response);
+          if (time0 < 0)
+            continue;
+
+          // A level-0 entry written after its pointer was replaced is reached only through a cached
+          // pointer, which no invalidation may have removed in between.
+          last1 = end_of(address1, i) - 1;
+          if (last1 < time0 && !pointer_kept(request.vpn, asid, last1, time0))
+            continue;
+          found.push_back(outcome0.response);
         end
       end
     endfunction
 
-    function void acceptable(request_t request, longint accepted, longint now, ref response_t found [$]);
+    // A port sees only what it walked itself: its current space, older roots of its ASID, and the
+    // global leaves of its other spaces.
+    function void acceptable(int port, request_t request, longint accepted, longint now, ref response_t found [$]);
+      logic [29:0] own_space;
       found.delete();
-      walk_outcomes(request, request.root, accepted, now, 1'b1, found);
-      foreach (roots[asid])
-        if (asid != request.asid && roots[asid] != request.root)
-          walk_outcomes(request, roots[asid], accepted, now, 1'b0, found);
+      own_space = {request.asid, request.root};
+      walk_outcomes(request, request.root, request.asid, accepted, now, 1'b1, found);
+      foreach (spaces[port][k])
+        if (spaces[port][k] != own_space)
+          walk_outcomes(request, spaces[port][k][21:0], spaces[port][k][29:22], accepted, now,
+                        spaces[port][k][29:22] == request.asid, found);
     endfunction
 
     // Judge one response; an empty string means it was expected.
@@ -431,7 +463,7 @@ package mmu_reference_pkg;
       if ((response.page_fault || response.access_fault) && response[29:0] != 30'd0)
         return $sformatf("port %0d tag %0d: fault with translation bits set", port, response.tag);
 
-      acceptable(entry.request, entry.accepted, now, found);
+      acceptable(port, entry.request, entry.accepted, now, found);
       foreach (found[k])
         if (found[k] == response)
           return "";

@@ -158,7 +158,7 @@ module suhail_mmu_tb;
   // Roots and level-0 tables are spread over every PPN bit, roots in the upper half.
   int unsigned tables_made = '0;
 
-  function automatic logic [21:0] root_of(logic [8:0] asid);
+  function automatic logic [21:0] root_of(logic [7:0] asid);
     return {1'b1, 21'(asid) * 21'h0d1b5};
   endfunction
 
@@ -196,7 +196,7 @@ module suhail_mmu_tb;
     return pte;
   endfunction
 
-  function automatic logic [33:0] address1(logic [8:0] asid, logic [19:0] vpn);
+  function automatic logic [33:0] address1(logic [7:0] asid, logic [19:0] vpn);
     return level1_address(root_of(asid), vpn);
   endfunction
 
@@ -205,26 +205,34 @@ module suhail_mmu_tb;
   endfunction
 
   // Level-0 table of a region, made on first use
-  function automatic logic [21:0] table_of(logic [8:0] asid, logic [19:0] vpn);
+  function automatic logic [21:0] table_in(logic [21:0] root, logic [19:0] vpn);
     logic [31:0] pte;
     logic [21:0] table_ppn;
-    pte = model.current(address1(asid, vpn)).value;
+    pte = model.current(level1_address(root, vpn)).value;
     if (is_pointer(pte))
       return pte[31:10];
     table_ppn = new_table();
-    model.write(address1(asid, vpn), pointer(table_ppn), 2'd0, cycle);
+    model.write(level1_address(root, vpn), pointer(table_ppn), 2'd0, cycle);
     return table_ppn;
   endfunction
 
-  function automatic logic [33:0] address0(logic [8:0] asid, logic [19:0] vpn);
+  function automatic logic [21:0] table_of(logic [7:0] asid, logic [19:0] vpn);
+    return table_in(root_of(asid), vpn);
+  endfunction
+
+  function automatic logic [33:0] address0(logic [7:0] asid, logic [19:0] vpn);
     return level0_address(table_of(asid, vpn), vpn);
   endfunction
 
-  function automatic void map_page(logic [8:0] asid, logic [19:0] vpn, logic [31:0] pte);
-    model.write(address0(asid, vpn), pte, 2'd0, cycle);
+  function automatic void map_page_in(logic [21:0] root, logic [19:0] vpn, logic [31:0] pte);
+    model.write(level0_address(table_in(root, vpn), vpn), pte, 2'd0, cycle);
   endfunction
 
-  function automatic void map_mega(logic [8:0] asid, logic [19:0] vpn, logic [31:0] pte);
+  function automatic void map_page(logic [7:0] asid, logic [19:0] vpn, logic [31:0] pte);
+    map_page_in(root_of(asid), vpn, pte);
+  endfunction
+
+  function automatic void map_mega(logic [7:0] asid, logic [19:0] vpn, logic [31:0] pte);
     model.write(address1(asid, vpn), pte, 2'd0, cycle);
   endfunction
 
@@ -264,18 +272,24 @@ module suhail_mmu_tb;
     return -1;
   endfunction
 
-  function automatic request_t make_request(int port, int tag, logic [1:0] kind, logic [19:0] vpn, logic [8:0] asid);
+  // Bit 28 of a request stays clear unless a run sets it on purpose.
+  bit spare_set = '0;
+
+  function automatic request_t make_request(int port, int tag, logic [1:0] kind, logic [19:0] vpn, logic [7:0] asid,
+                                            logic [21:0] root);
     request_t request;
     request.reserved = 7'($urandom);
     request.kind = kind;
     request.tag = 4'(tag);
-    request.asid = kind == BY_ALL ? 9'($urandom) : asid;
+    request.spare = spare_set;
+    request.asid = kind == BY_ALL ? 8'($urandom) : asid;
     request.vpn = (kind == BY_ASID || kind == BY_ALL) ? 20'($urandom) : vpn;
-    request.root = kind == TRANSLATE ? root_of(asid) : 22'($urandom);
+    request.root = kind == TRANSLATE ? root : 22'($urandom);
     return request;
   endfunction
 
-  task automatic send(int port, logic [1:0] kind, logic [19:0] vpn, logic [8:0] asid, output int tag);
+  task automatic send_in(int port, logic [1:0] kind, logic [19:0] vpn, logic [7:0] asid, logic [21:0] root,
+                         output int tag);
     tag = free_tag(port);
     while (tag < 0) begin
       @(negedge clk);
@@ -283,10 +297,14 @@ module suhail_mmu_tb;
     end
     tag_busy[port][tag] = 1'b1;
     answered[port][tag] = 1'b0;
-    offer_queue[port].push_back(make_request(port, tag, kind, vpn, asid));
+    offer_queue[port].push_back(make_request(port, tag, kind, vpn, asid, root));
   endtask
 
-  task automatic translate(int port, logic [19:0] vpn, logic [8:0] asid, output int tag);
+  task automatic send(int port, logic [1:0] kind, logic [19:0] vpn, logic [7:0] asid, output int tag);
+    send_in(port, kind, vpn, asid, root_of(asid), tag);
+  endtask
+
+  task automatic translate(int port, logic [19:0] vpn, logic [7:0] asid, output int tag);
     send(port, TRANSLATE, vpn, asid, tag);
   endtask
 
@@ -301,17 +319,33 @@ module suhail_mmu_tb;
   endtask
 
   // Translation, waited for
-  task automatic lookup(int port, logic [19:0] vpn, logic [8:0] asid, output response_t response);
+  task automatic lookup(int port, logic [19:0] vpn, logic [7:0] asid, output response_t response);
     int tag;
     translate(port, vpn, asid, tag);
     wait_answer(port, tag);
     response = answer_of[port][tag];
   endtask
 
-  task automatic invalidate(int port, logic [1:0] kind, logic [19:0] vpn, logic [8:0] asid);
+  task automatic lookup_in(int port, logic [19:0] vpn, logic [7:0] asid, logic [21:0] root,
+                           output response_t response);
+    int tag;
+    send_in(port, TRANSLATE, vpn, asid, root, tag);
+    wait_answer(port, tag);
+    response = answer_of[port][tag];
+  endtask
+
+  task automatic invalidate(int port, logic [1:0] kind, logic [19:0] vpn, logic [7:0] asid);
     int tag;
     send(port, kind, vpn, asid, tag);
     wait_answer(port, tag);
+  endtask
+
+  // A lost or late answer fails here with its request named, well before the watchdog.
+  task automatic wait_answer_within(int port, int tag, int limit, string what);
+    for (int k = 0; k < limit && !answered[port][tag]; k++)
+      @(negedge clk);
+    if (!answered[port][tag])
+      fail($sformatf("%s: port %0d tag %0d not answered within %0d cycles", what, port, tag, limit));
   endtask
 
   function automatic bit port_idle(int port);
@@ -416,7 +450,7 @@ module suhail_mmu_tb;
   int     release_port = -1;
   int     release_tag = '0;
   logic [19:0] release_vpn = '0;
-  logic [8:0]  release_asid = '0;
+  logic [7:0]  release_asid = '0;
   register_model before_reset = new();
 
   // EDGE CHECKS
@@ -627,7 +661,8 @@ module suhail_mmu_tb;
         release_tag = free_tag(release_port);
         tag_busy[release_port][release_tag] = 1'b1;
         answered[release_port][release_tag] = 1'b0;
-        req_data[release_port] = make_request(release_port, release_tag, TRANSLATE, release_vpn, release_asid);
+        req_data[release_port] = make_request(release_port, release_tag, TRANSLATE, release_vpn, release_asid,
+                                              root_of(release_asid));
         req_valid[release_port] = 1'b1;
         offered_at[release_port] = cycle + 1;
       end
@@ -688,6 +723,7 @@ module suhail_mmu_tb;
   apb_op_t     apb_queue [$];
   apb_op_t     apb_op = '{default: 0};
   apb_state_t  apb_state = APB_IDLE;
+  bit          apb_hands_off = '0;   // pins driven by a run's own task
   int          apb_access_cycles = '0;
   real         apb_start_ns = 0.0;
   int          apb_done = '0;
@@ -733,6 +769,9 @@ module suhail_mmu_tb;
     offset = {apb_op.address[11:2], 2'b00};
     expectation = apb_op.rule == EXPECT_CORE ? core_expectation() : apb_op.rule;
     apb_outcomes[expectation < 0 ? 2 : expectation]++;
+    if (trace)
+      $display("%0d APB %0s %03h %08h in %0d pclk cycles, pslverr %0d", cycle, apb_op.write ? "write" : "read",
+               apb_op.address, apb_op.write ? apb_op.data : s_prdata, apb_access_cycles, s_pslverr);
     if (apb_access_cycles > APB_ACCESS_LIMIT)
       fail($sformatf("APB transfer took %0d pclk cycles", apb_access_cycles));
 
@@ -810,6 +849,9 @@ module suhail_mmu_tb;
   endtask
 
   task automatic apb_drive();
+    if (apb_hands_off)
+      return;
+
     if (assert_apb_reset) begin
       assert_apb_reset = 1'b0;
       presetn = 1'b0;
@@ -894,7 +936,7 @@ module suhail_mmu_tb;
   endtask
 
   // RESET SEQUENCES
-  task automatic core_reset_pulse(int low_cycles, int port, logic [19:0] vpn, logic [8:0] asid);
+  task automatic core_reset_pulse(int low_cycles, int port, logic [19:0] vpn, logic [7:0] asid);
     @(negedge clk);
     assert_core_reset = 1'b1;
     wait_cycles(low_cycles);
@@ -926,13 +968,13 @@ module suhail_mmu_tb;
   // Bring up, then one translation on a scratch page, which must walk
   task automatic start_up();
     response_t response;
-    map_page(9'h1ff, 20'hfffff, leaf(22'h3fffff, F_RWX));
+    map_page(8'hff, 20'hfffff, leaf(22'h3fffff, F_RWX));
     wait_cycles(8);
     release_apb_reset = 1'b1;
     wait_cycles(3);
     release_core_reset = 1'b1;
     @(negedge clk);
-    lookup(0, 20'hfffff, 9'h1ff, response);
+    lookup(0, 20'hfffff, 8'hff, response);
     if (reads_total != 2)
       fail($sformatf("first request after power-up made %0d reads, expected a two-level walk", reads_total));
     enable_interrupts();
@@ -960,7 +1002,7 @@ module suhail_mmu_tb;
 
   // TRAFFIC
   typedef struct {
-    logic [8:0]  asid;
+    logic [7:0]  asid;
     logic [19:0] vpn;
   } page_t;
 
@@ -969,6 +1011,7 @@ module suhail_mmu_tb;
   int    traffic_depth = 2;
   int    traffic_gap = 0;            // idle cycles between requests, at most
   int    inval_percent = 0;
+  bit    own_pages = '0;             // port p picks only pages p, p + 4, p + 8 and so on
 
   // Invalidations are 80% by VA, 15% by ASID and 5% of all.
   task automatic traffic(int port);
@@ -977,7 +1020,10 @@ module suhail_mmu_tb;
     int    pick;
     while (traffic_on[port]) begin
       if (offer_queue[port].size() < traffic_depth && free_tag(port) >= 0) begin
-        page = pages[$urandom_range(pages.size() - 1)];
+        if (own_pages)
+          page = pages[4 * $urandom_range(pages.size() / 4 - 1) + port];
+        else
+          page = pages[$urandom_range(pages.size() - 1)];
         pick = $urandom_range(1999);
         if (pick < inval_percent * 16)
           send(port, BY_VA, page.vpn, page.asid, tag);
@@ -1009,7 +1055,7 @@ module suhail_mmu_tb;
   endtask
 
   // Pages in consecutive sets of one ASID, one table per region
-  task automatic add_pages(logic [8:0] asid, logic [19:0] first, int count, bit prefill);
+  task automatic add_pages(logic [7:0] asid, logic [19:0] first, int count, bit prefill);
     for (int k = 0; k < count; k++) begin
       map_page(asid, first + 20'(k), random_leaf());
       pages.push_back('{asid, first + 20'(k)});
@@ -1031,11 +1077,13 @@ module suhail_mmu_tb;
     longint port_start [4];
     longint rate;
 
+    // Each port reads the pages it filled itself, since a port never hits another port's entries.
     start_up();
-    add_pages(9'd1, 20'h10000, 64, 1'b1);
+    add_pages(8'd1, 20'h10000, 64, 1'b1);
     axi_latency_min = 2;
     axi_latency_max = 2;
     traffic_depth = 3;
+    own_pages = 1'b1;
     start_traffic();
     wait_cycles(100);
 
@@ -1059,18 +1107,21 @@ module suhail_mmu_tb;
     finish_run();
   endtask
 
-  // Held response buffers, filled and then drained while another answer arrives
-  task automatic hold_and_drain(logic [19:0] first, logic [8:0] asid);
-    int        tags [6];
-    longint    accepts_start;
-    response_t response;
+  // Held response buffers, filled and then drained while another answer arrives.
+  // Port p uses the four resident pages from first + 4p.
+  task automatic hold_and_drain(logic [19:0] first, logic [7:0] asid);
+    int          tags [6];
+    longint      accepts_start;
+    response_t   response;
+    logic [19:0] base;
 
     for (int p = 0; p < 4; p++) begin
+      base = first + 20'(4 * p);
       ready_hold[p] = 1'b1;
       accepts_start = accepts_of[p];
       for (int k = 0; k < 6; k++)
-        translate(p, first + 20'(k % 4), asid, tags[k]);
-      lookup((p + 1) % 4, first, asid, response);
+        translate(p, base + 20'(k % 4), asid, tags[k]);
+      lookup((p + 1) % 4, first + 20'(4 * ((p + 1) % 4)), asid, response);
       wait_cycles(40);
       if (accepts_of[p] - accepts_start != RESPONSE_BUFFER)
         fail($sformatf("held port %0d took %0d requests, expected %0d", p, accepts_of[p] - accepts_start,
@@ -1083,11 +1134,11 @@ module suhail_mmu_tb;
         for (int offset = 0; offset < 7; offset++) begin
           ready_hold[p] = 1'b1;
           for (int k = 0; k < held; k++)
-            translate(p, first + 20'(k), asid, tags[k]);
+            translate(p, base + 20'(k), asid, tags[k]);
           for (int k = 0; k < held; k++)
             wait_accepted(p, tags[k]);
           wait_cycles(6);
-          translate(p, first + 20'(held), asid, tags[held]);
+          translate(p, base + 20'(held), asid, tags[held]);
           wait_accepted(p, tags[held]);
           wait_cycles(offset);
           ready_hold[p] = 1'b0;
@@ -1108,11 +1159,16 @@ module suhail_mmu_tb;
 
     start_up();
     for (int k = 0; k < 4; k++) begin
-      map_page(9'd2, 20'h20040 + 20'(k), random_leaf());
-      map_page(9'd2, 20'h21040 + 20'(k), random_leaf());
-      lookup(k, 20'h20040 + 20'(k), 9'd2, response);
-      lookup(k, 20'h21040 + 20'(k), 9'd2, response);
+      map_page(8'd2, 20'h20040 + 20'(k), random_leaf());
+      map_page(8'd2, 20'h21040 + 20'(k), random_leaf());
+      lookup(k, 20'h20040 + 20'(k), 8'd2, response);
+      lookup(k, 20'h21040 + 20'(k), 8'd2, response);
     end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++) begin
+        map_page(8'd2, 20'h20060 + 20'(4 * p + k), random_leaf());
+        lookup(p, 20'h20060 + 20'(4 * p + k), 8'd2, response);
+      end
     wait_cycles(60);
 
     // One hit at a time on each port and way, quiet in between
@@ -1121,7 +1177,7 @@ module suhail_mmu_tb;
     for (int k = 0; k < 8; k++) begin
       port = k % 4;
       longest_wait[port] = 0;
-      translate(port, (k < 4 ? 20'h20040 : 20'h21040) + 20'(k % 4), 9'd2, tag);
+      translate(port, (k < 4 ? 20'h20040 : 20'h21040) + 20'(k % 4), 8'd2, tag);
       wait_answer(port, tag);
       took[k] = answered_at[port][tag] - accepted_at[port][tag];
       if (took[k] > worst)
@@ -1138,7 +1194,7 @@ module suhail_mmu_tb;
       if (took[k] != 4)
         fail($sformatf("quiet hit %0d took %0d cycles, not 4", k, took[k]));
 
-    hold_and_drain(20'h20040, 9'd2);
+    hold_and_drain(20'h20060, 8'd2);
     if (reads_total != reads_start)
       fail("a resident translation walked");
     finish_run();
@@ -1152,8 +1208,8 @@ module suhail_mmu_tb;
 
     start_up();
     apb_write(SCRUB_INTERVAL, 32'd300);
-    add_pages(9'd3, 20'h30000, 24, 1'b1);
-    add_pages(9'd3, 20'h30400, 24, 1'b0);
+    add_pages(8'd3, 20'h30000, 24, 1'b1);
+    add_pages(8'd3, 20'h30400, 24, 1'b0);
     axi_latency_min = 3;
     axi_latency_max = 12;
     arready_percent = 60;
@@ -1174,8 +1230,8 @@ module suhail_mmu_tb;
     ready_hold[0] = 1'b1;
     ready_hold[2] = 1'b1;
     for (int k = 0; k < RESPONSE_BUFFER; k++) begin
-      translate(0, 20'h30000 + 20'(k), 9'd3, held[k]);
-      translate(2, 20'h30010 + 20'(k), 9'd3, held[k + RESPONSE_BUFFER]);
+      translate(0, 20'h30000 + 20'(k), 8'd3, held[k]);
+      translate(2, 20'h30010 + 20'(k), 8'd3, held[k + RESPONSE_BUFFER]);
     end
     foreach (held[k])
       while (!model.busy(k < RESPONSE_BUFFER ? 0 : 2, held[k]))
@@ -1186,10 +1242,10 @@ module suhail_mmu_tb;
     check_errors();
 
     // A read outstanding, answered close to the end of the drain window
-    map_page(9'd3, 20'h30c00, random_leaf());
-    slow_address[address0(9'd3, 20'h30c00)] = 30;
-    translate(1, 20'h30c00, 9'd3, walking_tag);
-    wait_read(address0(9'd3, 20'h30c00), 1);
+    map_page(8'd3, 20'h30c00, random_leaf());
+    slow_address[address0(8'd3, 20'h30c00)] = 30;
+    translate(1, 20'h30c00, 8'd3, walking_tag);
+    wait_read(address0(8'd3, 20'h30c00), 1);
     wait_cycles(2);
     leftover_delay_min = LEFTOVER_LIMIT - 40;
     leftover_delay_max = LEFTOVER_LIMIT - 2;
@@ -1204,11 +1260,11 @@ module suhail_mmu_tb;
     ready_hold[0] = 1'b0;
     ready_hold[2] = 1'b0;
     apb_transfer(1'b1, SCRUB_INTERVAL, 32'd2000, EXPECT_CORE);
-    translate(3, 20'h30402, 9'd3, held_tag);
+    translate(3, 20'h30402, 8'd3, held_tag);
     wait_cycles(4);
     release_port = 1;
     release_vpn = 20'h30005;
-    release_asid = 9'd3;
+    release_asid = 8'd3;
     release_core_reset = 1'b1;
     wait_cycles(2);
 
@@ -1238,29 +1294,129 @@ module suhail_mmu_tb;
     stop_traffic();
 
     // Short reset, its leftover read answered as rst_n rises
-    map_page(9'd3, 20'h30c01, random_leaf());
-    slow_address[address0(9'd3, 20'h30c01)] = 20;
-    translate(1, 20'h30c01, 9'd3, walking_tag);
-    wait_read(address0(9'd3, 20'h30c01), 1);
+    map_page(8'd3, 20'h30c01, random_leaf());
+    slow_address[address0(8'd3, 20'h30c01)] = 20;
+    translate(1, 20'h30c01, 8'd3, walking_tag);
+    wait_read(address0(8'd3, 20'h30c01), 1);
     leftover_delay_min = 0;
     leftover_delay_max = 0;
     if (!axi_busy)
       fail("no read outstanding at the second core reset");
-    core_reset_pulse(4, 2, 20'h30006, 9'd3);
+    core_reset_pulse(4, 2, 20'h30006, 8'd3);
     wait_answer(2, release_tag);
     enable_interrupts();
     finish_run();
   endtask
 
+  // APB RESET DURING A WRITE
+  // presetn falls at a swept time across a register write, and the master then clears its outputs one
+  // pin at a time, pwrite a few ns after psel. Every register must then read as before, except the
+  // written one, which may instead hold exactly the written value.
+  task automatic clear_apb_pins();
+    real clear_at [47];
+    real now_ns;
+
+    clear_at[0] = $urandom_range(300) / 100.0;
+    clear_at[1] = $urandom_range(300) / 100.0;
+    clear_at[2] = $urandom_range(600, 300) / 100.0;
+    for (int k = 3; k < 47; k++)
+      clear_at[k] = $urandom_range(1000) / 100.0;
+    for (int step = 0; step <= 40; step++) begin
+      now_ns = step * 0.25;
+      if (clear_at[0] <= now_ns)
+        apb_psel = 1'b0;
+      if (clear_at[1] <= now_ns)
+        apb_penable = 1'b0;
+      if (clear_at[2] <= now_ns)
+        apb_pwrite = 1'b0;
+      for (int k = 0; k < 12; k++)
+        if (clear_at[3 + k] <= now_ns)
+          apb_paddr[k] = 1'b0;
+      for (int k = 0; k < 32; k++)
+        if (clear_at[15 + k] <= now_ns)
+          apb_pwdata[k] = 1'b0;
+      #0.25;
+    end
+  endtask
+
+  int interrupted_writes = '0;
+  int interrupted_taken = '0;
+
+  task automatic apb_reset_write(logic [11:0] address, logic [31:0] data, real offset_ns, bit junk);
+    real         hold_ns;
+    bit          cut;
+    logic [31:0] old_value;
+
+    while (apb_queue.size() > 0 || apb_state != APB_IDLE)
+      @(negedge pclk);
+    old_value = model.registers.read(address);
+    apb_queue.push_back('{1'b1, address, data, EXPECT_MODEL});
+    wait (apb_state == APB_SETUP);
+    #(offset_ns);
+
+    apb_hands_off = 1'b1;
+    presetn = 1'b0;
+    if (trace)
+      $display("%0d presetn %0.1f ns into write %03h %08h, transfer %0s", cycle, offset_ns, address, data,
+               apb_state == APB_IDLE ? "ended" : "cut");
+    cut = apb_state != APB_IDLE;
+    if (cut)
+      model.registers.write_maybe(address, data);
+    apb_state = APB_IDLE;
+    clear_apb_pins();
+
+    // Address and data may also wander while the reset is held.
+    hold_ns = $urandom_range(150, 40);
+    while (hold_ns > 0.0) begin
+      #(3.7);
+      hold_ns -= 3.7;
+      if (junk) begin
+        apb_paddr = 12'($urandom);
+        apb_pwdata = $urandom;
+      end
+    end
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    apb_hands_off = 1'b0;
+
+    for (int offset = 0; offset <= 'h14; offset += 4)
+      apb_read(12'(offset));
+    interrupted_writes += cut;
+    interrupted_taken += cut && model.registers.read(address) != old_value;
+  endtask
+
+  task automatic apb_reset_sweep();
+    localparam int STEPS = 35;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  enable;
+
+    for (int attempt = 0; attempt < 2 * STEPS; attempt++) begin
+      if (attempt % 2 == 0) begin
+        enable = model.registers.irq_enable == 3'd5 ? 3'd2 : 3'd5;
+        address = IRQ_ENABLE | 12'($urandom_range(3));
+        data = {16'($urandom), 1'b1, 12'($urandom), enable};
+      end else begin
+        address = SCRUB_INTERVAL | 12'($urandom_range(3));
+        data = {16'($urandom), 1'b1, 15'($urandom)};
+        if (data[15:0] == model.registers.scrub_interval)
+          data[0] = ~data[0];
+      end
+      apb_reset_write(address, data, 0.5 + 5.0 * (attempt / 2), attempt % 4 >= 2);
+    end
+    $display("%0d writes cut by presetn, %0d of them took effect", interrupted_writes, interrupted_taken);
+  endtask
+
   // RUN 4: APB RESET
+  // presetn during a write, a read and idle under translation traffic, then the sweep across a write
   task automatic run_apb_reset();
     longint progress_before;
 
     start_up();
     apb_write(SCRUB_INTERVAL, 32'd500);
     apb_write(IRQ_ENABLE, 32'd3);
-    add_pages(9'd4, 20'h40000, 32, 1'b1);
-    add_pages(9'd4, 20'h40800, 8, 1'b0);
+    add_pages(8'd4, 20'h40000, 32, 1'b1);
+    add_pages(8'd4, 20'h40800, 8, 1'b0);
     axi_latency_min = 1;
     axi_latency_max = 8;
     traffic_gap = 1;
@@ -1303,6 +1459,9 @@ module suhail_mmu_tb;
     apb_traffic_on = 1'b0;
     enable_interrupts();
     stop_traffic();
+    wait_idle();
+
+    apb_reset_sweep();
     finish_run();
   endtask
 
@@ -1315,9 +1474,9 @@ module suhail_mmu_tb;
       for (int k = 0; k < 4; k++) begin
         logic [19:0] vpn;
         vpn = {4'(k), 8'(k * 3), 8'(set * 37 + 5)};
-        map_page(9'd5, vpn, random_leaf());
+        map_page(8'd5, vpn, random_leaf());
         repeat (k < 2 ? 3 : 1)
-          pages.push_back('{9'd5, vpn});
+          pages.push_back('{8'd5, vpn});
       end
     axi_latency_min = 1;
     axi_latency_max = 6;
@@ -1329,13 +1488,228 @@ module suhail_mmu_tb;
     finish_run();
   endtask
 
-  // RUN 6: ONE PAGE, FOUR PORTS
+  // FULL PENDING-MISS QUEUE
+  // One walk and three more misses on its page fill the queue. A fifth request to the page and a miss
+  // to another page arrive at a swept time while the walk's level-0 read is answered late.
+  task automatic queue_full();
+    logic [7:0]  asid = 8'd22;
+    logic [19:0] vpn;
+    logic [19:0] elsewhere;
+    logic [31:0] pte;
+    logic [31:0] pte_elsewhere;
+    logic [31:0] new_pte;
+    logic [33:0] slow;
+    int          ports [6] = '{0, 0, 1, 2, 3, 3};
+    int          delays [8] = '{0, 3, 8, 20, 35, 44, 50, 58};
+    int          tags [6];
+    response_t   response;
+
+    axi_latency_min = 1;
+    axi_latency_max = 3;
+    for (int round = 0; round < 8; round++) begin
+      vpn = {10'(round + 200), 10'($urandom)};
+      elsewhere = {10'(round + 300), 10'($urandom)};
+      pte = random_leaf();
+      pte_elsewhere = random_leaf();
+      map_page(asid, vpn, pte);
+      map_page(asid, elsewhere, pte_elsewhere);
+      slow = address0(asid, vpn);
+      slow_address[slow] = 50;
+
+      for (int j = 0; j < 4; j++)
+        translate(ports[j], vpn, asid, tags[j]);
+      wait_read(slow, 1);
+      wait_cycles(delays[round]);
+      translate(ports[4], vpn, asid, tags[4]);
+      translate(ports[5], elsewhere, asid, tags[5]);
+
+      for (int j = 0; j < 6; j++) begin
+        wait_answer_within(ports[j], tags[j], 1500, $sformatf("round %0d, request %0d", round, j));
+        expect_response($sformatf("round %0d, request %0d on port %0d", round, j, ports[j]),
+                        answer_of[ports[j]][tags[j]],
+                        j == 5 ? expected(pte_elsewhere, 0, elsewhere, tags[j]) : expected(pte, 0, vpn, tags[j]));
+      end
+      slow_address.delete(slow);
+
+      // A second answer to any of them would find no request waiting.
+      wait_cycles(40);
+
+      // One translation on every port, and only the new one after a change and an invalidation by VA
+      for (int k = 0; k < 2; k++)
+        for (int p = 0; p < 4; p++) begin
+          lookup(p, vpn, asid, response);
+          expect_response($sformatf("round %0d, port %0d after the queue drained", round, p), response,
+                          expected(pte, 0, vpn, response.tag));
+        end
+      new_pte = random_leaf();
+      map_page(asid, vpn, new_pte);
+      invalidate(round % 4, BY_VA, vpn, asid);
+      for (int k = 0; k < 3; k++)
+        for (int p = 0; p < 4; p++) begin
+          lookup(p, vpn, asid, response);
+          expect_response($sformatf("round %0d, port %0d after invalidation by VA", round, p), response,
+                          expected(new_pte, 0, vpn, response.tag));
+        end
+    end
+  endtask
+
+  // ONE ASID IN SEVERAL ADDRESS SPACES
+  // Core 0 runs P and core 1 runs Q, both as ASID 0, which hart-local ASIDs allow. Core 2 also runs R
+  // as ASID 7, and cores 2 and 3 both run S as ASID 4.
+  task automatic shared_asid();
+    logic [21:0] root_p = 22'h100;
+    logic [21:0] root_q = 22'h200;
+    logic [21:0] root_r = 22'h300;
+    logic [21:0] root_s = 22'h340;
+    logic [31:0] pte_p;
+    logic [31:0] pte_q;
+    logic [31:0] pte_r;
+    logic [31:0] pte_s;
+    logic [33:0] slow [2];
+    int          tags [4];
+    int          reads_start;
+    longint      total_start;
+    response_t   response;
+
+    axi_latency_min = 1;
+    axi_latency_max = 4;
+
+    // Private pages: core 0 caches P's page first.
+    pte_p = random_leaf();
+    pte_q = random_leaf();
+    map_page_in(root_p, 20'h00400, pte_p);
+    map_page_in(root_q, 20'h00400, pte_q);
+    for (int k = 0; k < 2; k++) begin
+      lookup_in(0, 20'h00400, 8'd0, root_p, response);
+      expect_response("P's page on core 0", response, expected(pte_p, 0, 20'h00400, response.tag));
+      lookup_in(1, 20'h00400, 8'd0, root_q, response);
+      expect_response("Q's page on core 1, ASID 0 as on core 0", response, expected(pte_q, 0, 20'h00400, response.tag));
+    end
+
+    // Global pages: every space maps the page as global, each to its own frame.
+    pte_p = random_leaf() | F_G;
+    pte_q = random_leaf() | F_G;
+    pte_r = random_leaf() | F_G;
+    map_page_in(root_p, 20'h00410, pte_p);
+    map_page_in(root_q, 20'h00410, pte_q);
+    map_page_in(root_r, 20'h00410, pte_r);
+    lookup_in(0, 20'h00410, 8'd0, root_p, response);
+    expect_response("P's global page on core 0", response, expected(pte_p, 0, 20'h00410, response.tag));
+    for (int k = 0; k < 2; k++) begin
+      lookup_in(1, 20'h00410, 8'd0, root_q, response);
+      expect_response("Q's global page on core 1", response, expected(pte_q, 0, 20'h00410, response.tag));
+      lookup_in(2, 20'h00410, 8'd7, root_r, response);
+      expect_response("R's global page on core 2", response, expected(pte_r, 0, 20'h00410, response.tag));
+    end
+
+    // Walk cache: core 0 caches P's pointer for VPN[19:10] 2, then core 1 misses in that region.
+    pte_p = random_leaf();
+    pte_q = random_leaf();
+    map_page_in(root_p, 20'h00801, random_leaf());
+    map_page_in(root_p, 20'h00802, pte_p);
+    map_page_in(root_q, 20'h00802, pte_q);
+    lookup_in(0, 20'h00801, 8'd0, root_p, response);
+    reads_start = reads_of(level1_address(root_q, 20'h00802));
+    lookup_in(1, 20'h00802, 8'd0, root_q, response);
+    expect_response("Q's page on core 1 in a region whose P pointer core 0 cached", response,
+                    expected(pte_q, 0, 20'h00802, response.tag));
+    if (reads_of(level1_address(root_q, 20'h00802)) != reads_start + 1)
+      fail("core 1 missed in region 2 without reading Q's level-1 entry");
+    lookup_in(0, 20'h00802, 8'd0, root_p, response);
+    expect_response("P's page on core 0 after core 1 walked Q", response, expected(pte_p, 0, 20'h00802, response.tag));
+
+    // Two cores miss on one page at once, in different spaces
+    pte_p = random_leaf();
+    pte_q = random_leaf();
+    map_page_in(root_p, 20'h00c05, pte_p);
+    map_page_in(root_q, 20'h00c05, pte_q);
+    slow[0] = level0_address(table_in(root_p, 20'h00c05), 20'h00c05);
+    slow[1] = level0_address(table_in(root_q, 20'h00c05), 20'h00c05);
+    slow_address[slow[0]] = 20;
+    slow_address[slow[1]] = 20;
+    send_in(0, TRANSLATE, 20'h00c05, 8'd0, root_p, tags[0]);
+    send_in(1, TRANSLATE, 20'h00c05, 8'd0, root_q, tags[1]);
+    wait_answer(0, tags[0]);
+    wait_answer(1, tags[1]);
+    expect_response("P's page missed by core 0 with core 1", answer_of[0][tags[0]],
+                    expected(pte_p, 0, 20'h00c05, tags[0]));
+    expect_response("Q's page missed by core 1 with core 0", answer_of[1][tags[1]],
+                    expected(pte_q, 0, 20'h00c05, tags[1]));
+
+    // and in one space, where each core walks for itself
+    pte_s = random_leaf();
+    map_page_in(root_s, 20'h00c06, pte_s);
+    slow[0] = level0_address(table_in(root_s, 20'h00c06), 20'h00c06);
+    slow_address[slow[0]] = 20;
+    send_in(2, TRANSLATE, 20'h00c06, 8'd4, root_s, tags[2]);
+    send_in(3, TRANSLATE, 20'h00c06, 8'd4, root_s, tags[3]);
+    for (int p = 2; p < 4; p++) begin
+      wait_answer(p, tags[p]);
+      expect_response($sformatf("S's page on core %0d", p), answer_of[p][tags[p]],
+                      expected(pte_s, 0, 20'h00c06, tags[p]));
+    end
+    if (reads_of(level1_address(root_s, 20'h00c06)) != 2 || reads_of(slow[0]) != 2)
+      fail($sformatf("page missed by two cores in one space took %0d and %0d reads, expected one walk for each core",
+                     reads_of(level1_address(root_s, 20'h00c06)), reads_of(slow[0])));
+
+    // Bit 28 is ignored, on fills, hits and invalidations.
+    pte_p = random_leaf();
+    pte_q = random_leaf();
+    map_page_in(root_p, 20'h01420, pte_p);
+    map_page_in(root_p, 20'h01421, pte_q);
+    lookup_in(0, 20'h01420, 8'd0, root_p, response);
+    total_start = reads_total;
+    spare_set = 1'b1;
+    lookup_in(0, 20'h01420, 8'd0, root_p, response);
+    spare_set = 1'b0;
+    expect_response("request with bit 28 set", response, expected(pte_p, 0, 20'h01420, response.tag));
+    if (reads_total != total_start)
+      fail("request with bit 28 set missed an entry filled with it clear");
+    spare_set = 1'b1;
+    lookup_in(0, 20'h01421, 8'd0, root_p, response);
+    spare_set = 1'b0;
+    total_start = reads_total;
+    lookup_in(0, 20'h01421, 8'd0, root_p, response);
+    expect_response("request with bit 28 clear", response, expected(pte_q, 0, 20'h01421, response.tag));
+    if (reads_total != total_start)
+      fail("request with bit 28 clear missed an entry filled with it set");
+
+    pte_p = random_leaf();
+    pte_q = random_leaf();
+    map_page_in(root_p, 20'h01420, pte_p);
+    map_page_in(root_p, 20'h01421, pte_q);
+    wait_cycles(4);
+    spare_set = 1'b1;
+    invalidate(3, BY_ASID, 20'd0, 8'd0);
+    spare_set = 1'b0;
+    lookup_in(0, 20'h01420, 8'd0, root_p, response);
+    expect_response("entry after invalidation by ASID with bit 28 set", response,
+                    expected(pte_p, 0, 20'h01420, response.tag));
+    lookup_in(0, 20'h01421, 8'd0, root_p, response);
+    expect_response("entry after invalidation by ASID with bit 28 set", response,
+                    expected(pte_q, 0, 20'h01421, response.tag));
+
+    pte_p = random_leaf();
+    map_page_in(root_p, 20'h01420, pte_p);
+    wait_cycles(4);
+    spare_set = 1'b1;
+    invalidate(2, BY_VA, 20'h01420, 8'd0);
+    spare_set = 1'b0;
+    lookup_in(0, 20'h01420, 8'd0, root_p, response);
+    expect_response("entry after invalidation by VA with bit 28 set", response,
+                    expected(pte_p, 0, 20'h01420, response.tag));
+  endtask
+
+  // RUN 6: SHARED MISSES
+  // Every port walks a missing page for itself, and a second request from one port waits for its walk.
+  // The run goes on to a full pending-miss queue and to one ASID in several address spaces.
   task automatic run_shared_miss();
     logic [19:0] vpn;
     logic [31:0] pte;
     logic [33:0] slow;
-    int          tags [4];
-    int          order [4];
+    int          tags [5];
+    int          order [5];
+    int          ports;
 
     start_up();
     axi_latency_min = 1;
@@ -1345,47 +1719,55 @@ module suhail_mmu_tb;
     for (int k = 0; k < 8; k++) begin
       vpn = {10'(k + 16), 10'($urandom)};
       pte = random_leaf();
-      map_page(9'd6, vpn, pte);
-      order = '{0, 1, 2, 3};
+      map_page(8'd6, vpn, pte);
+      order = '{0, 1, 2, 3, 0};
       if (k >= 6) begin
         order[0] = k - 6;
         order[1] = k - 6;
       end
       for (int j = 0; j < 4; j++)
-        translate(order[j], vpn, 9'd6, tags[j]);
+        translate(order[j], vpn, 8'd6, tags[j]);
       for (int j = 0; j < 4; j++) begin
         wait_answer(order[j], tags[j]);
         expect_response($sformatf("shared miss %0d port %0d", k, order[j]), answer_of[order[j]][tags[j]],
                         expected(pte, 0, vpn, tags[j]));
       end
-      if (reads_of(address1(9'd6, vpn)) != 1 || reads_of(address0(9'd6, vpn)) != 1)
-        fail($sformatf("page %05h missed by four ports took %0d and %0d reads, expected one walk", vpn,
-                       reads_of(address1(9'd6, vpn)), reads_of(address0(9'd6, vpn))));
+      ports = k >= 6 ? 3 : 4;
+      if (reads_of(address1(8'd6, vpn)) != ports || reads_of(address0(8'd6, vpn)) != ports)
+        fail($sformatf("page %05h missed by %0d ports took %0d and %0d reads, expected one walk for each port",
+                       vpn, ports, reads_of(address1(8'd6, vpn)), reads_of(address0(8'd6, vpn))));
     end
 
-    // Misses accepted at every cycle around the first one's fill
+    // Misses accepted at every cycle around the first one's fill. The walking port asks again first.
+    order = '{0, 0, 1, 2, 3};
     axi_latency_max = 1;
     for (int offset = 0; offset < 16; offset++) begin
       vpn = {10'(offset + 40), 10'($urandom)};
       pte = random_leaf();
-      map_page(9'd6, vpn, pte);
-      slow = address0(9'd6, vpn);
+      map_page(8'd6, vpn, pte);
+      slow = address0(8'd6, vpn);
       slow_address[slow] = 8;
-      translate(0, vpn, 9'd6, tags[0]);
+      translate(0, vpn, 8'd6, tags[0]);
       wait_read(slow, 1);
       wait_cycles(offset);
-      for (int j = 1; j < 4; j++) begin
-        translate(j, vpn, 9'd6, tags[j]);
+      for (int j = 1; j < 5; j++) begin
+        translate(order[j], vpn, 8'd6, tags[j]);
         @(negedge clk);
       end
-      for (int j = 0; j < 4; j++) begin
-        wait_answer(j, tags[j]);
-        expect_response($sformatf("miss racing a fill, offset %0d port %0d", offset, j), answer_of[j][tags[j]],
-                        expected(pte, 0, vpn, tags[j]));
+      for (int j = 0; j < 5; j++) begin
+        wait_answer(order[j], tags[j]);
+        expect_response($sformatf("miss racing a fill, offset %0d port %0d", offset, order[j]),
+                        answer_of[order[j]][tags[j]], expected(pte, 0, vpn, tags[j]));
       end
-      if (reads_of(slow) != 1)
-        fail($sformatf("miss racing a fill at offset %0d walked again", offset));
+      if (reads_of(slow) != 4)
+        fail($sformatf("page missed by four ports around a fill at offset %0d took %0d level-0 reads, expected 4",
+                       offset, reads_of(slow)));
     end
+    wait_idle();
+
+    queue_full();
+    wait_idle();
+    shared_asid();
     finish_run();
   endtask
 
@@ -1401,93 +1783,186 @@ module suhail_mmu_tb;
     axi_latency_max = 10;
     arready_percent = 50;
 
-    // Unmapped leaf shared by two ports, then an unmapped region
+    // Unmapped leaf asked for twice by one port, then an unmapped region
     vpn = 20'h70123;
-    address = address0(9'd7, vpn);
-    translate(0, vpn, 9'd7, tags[0]);
-    translate(1, vpn, 9'd7, tags[1]);
+    address = address0(8'd7, vpn);
+    translate(0, vpn, 8'd7, tags[0]);
+    translate(0, vpn, 8'd7, tags[1]);
     for (int j = 0; j < 2; j++) begin
-      wait_answer(j, tags[j]);
+      wait_answer(0, tags[j]);
       fault = '0;
       fault.page_fault = 1'b1;
       fault.tag = 4'(tags[j]);
-      expect_response("shared unmapped page", answer_of[j][tags[j]], fault);
+      expect_response("shared unmapped page", answer_of[0][tags[j]], fault);
     end
     if (reads_of(address) != 1)
       fail($sformatf("shared unmapped page read %0d times, expected one walk", reads_of(address)));
 
     vpn = 20'h7f3c1;
-    translate(2, vpn, 9'd7, tags[2]);
-    translate(3, vpn, 9'd7, tags[3]);
+    translate(2, vpn, 8'd7, tags[2]);
+    translate(2, vpn, 8'd7, tags[3]);
     wait_idle();
-    if (reads_of(address1(9'd7, vpn)) != 1)
+    if (reads_of(address1(8'd7, vpn)) != 1)
       fail("shared unmapped region walked twice");
 
     // Faults are not cached.
-    translate(1, 20'h70123, 9'd7, tags[1]);
+    translate(0, 20'h70123, 8'd7, tags[1]);
     wait_idle();
     if (reads_of(address) != 2)
       fail("page fault was cached");
 
     // Each page-fault rule
-    map_page(9'd7, 20'h70200, leaf(22'h1234, F_V | F_W | F_A));
-    map_page(9'd7, 20'h70201, leaf(22'h1235, F_V | F_R));
-    map_page(9'd7, 20'h70202, pointer(22'h1236));
-    map_mega(9'd7, 20'h71000, leaf(22'h1237, F_RWX));
-    map_mega(9'd7, 20'h71400, leaf(22'h1238, F_V | F_W | F_A));
-    map_mega(9'd7, 20'h71800, leaf(22'h1400, F_V | F_R | F_X));
-    map_page(9'd7, 20'h70203, leaf(22'h1239, F_V | F_X | F_A));
+    map_page(8'd7, 20'h70200, leaf(22'h1234, F_V | F_W | F_A));
+    map_page(8'd7, 20'h70201, leaf(22'h1235, F_V | F_R));
+    map_page(8'd7, 20'h70202, pointer(22'h1236));
+    map_mega(8'd7, 20'h71000, leaf(22'h1237, F_RWX));
+    map_mega(8'd7, 20'h71400, leaf(22'h1238, F_V | F_W | F_A));
+    map_mega(8'd7, 20'h71800, leaf(22'h1400, F_V | F_R | F_X));
+    map_page(8'd7, 20'h70203, leaf(22'h1239, F_V | F_X | F_A));
     for (int k = 0; k < 4; k++)
-      translate(k, 20'h70200 + 20'(k), 9'd7, tags[k]);
+      translate(k, 20'h70200 + 20'(k), 8'd7, tags[k]);
     wait_idle();
-    translate(0, 20'h71000, 9'd7, tags[0]);
-    translate(1, 20'h71400, 9'd7, tags[1]);
-    translate(2, 20'h71800, 9'd7, tags[2]);
+    translate(0, 20'h71000, 8'd7, tags[0]);
+    translate(1, 20'h71400, 8'd7, tags[1]);
+    translate(2, 20'h71800, 8'd7, tags[2]);
     wait_idle();
     for (int k = 0; k < 3; k++)
       if (!answer_of[k][tags[k]].page_fault)
         fail($sformatf("faulting megapage %0d not answered with a page fault", k));
 
-    // AXI errors: SLVERR at level 0 for three ports, DECERR at level 1 for two
+    // AXI errors: SLVERR at level 0 for two requests of one port, DECERR at level 1 for two ports
     vpn = 20'h72345;
-    map_page(9'd7, vpn, random_leaf());
-    address = address0(9'd7, vpn);
+    map_page(8'd7, vpn, random_leaf());
+    address = address0(8'd7, vpn);
     set_resp(address, 2'd2);
     slow_address[address] = 10;
-    for (int j = 0; j < 3; j++)
-      translate(j, vpn, 9'd7, tags[j]);
-    for (int j = 0; j < 3; j++) begin
-      wait_answer(j, tags[j]);
+    for (int j = 0; j < 2; j++)
+      translate(0, vpn, 8'd7, tags[j]);
+    for (int j = 0; j < 2; j++) begin
+      wait_answer(0, tags[j]);
       fault = '0;
       fault.access_fault = 1'b1;
       fault.tag = 4'(tags[j]);
-      expect_response("SLVERR walk", answer_of[j][tags[j]], fault);
+      expect_response("SLVERR walk", answer_of[0][tags[j]], fault);
     end
     if (reads_of(address) != 1)
       fail("SLVERR page walked more than once");
 
     vpn = 20'h74345;
-    map_page(9'd7, vpn, random_leaf());
-    set_resp(address1(9'd7, vpn), 2'd3);
-    slow_address[address1(9'd7, vpn)] = 10;
-    translate(1, vpn, 9'd7, tags[1]);
-    translate(3, vpn, 9'd7, tags[3]);
+    map_page(8'd7, vpn, random_leaf());
+    set_resp(address1(8'd7, vpn), 2'd3);
+    slow_address[address1(8'd7, vpn)] = 10;
+    translate(1, vpn, 8'd7, tags[1]);
+    translate(3, vpn, 8'd7, tags[3]);
     wait_idle();
     if (!answer_of[1][tags[1]].access_fault || !answer_of[3][tags[3]].access_fault)
       fail("DECERR walk not answered with an access fault");
 
     // Once the memory answers, the same pages translate.
     set_resp(address, 2'd0);
-    set_resp(address1(9'd7, vpn), 2'd0);
-    translate(0, 20'h72345, 9'd7, tags[0]);
-    translate(2, vpn, 9'd7, tags[2]);
+    set_resp(address1(8'd7, vpn), 2'd0);
+    translate(0, 20'h72345, 8'd7, tags[0]);
+    translate(1, vpn, 8'd7, tags[1]);
     wait_idle();
-    if (answer_of[0][tags[0]].access_fault || answer_of[2][tags[2]].access_fault)
+    if (answer_of[0][tags[0]].access_fault || answer_of[1][tags[1]].access_fault)
       fail("access fault was cached");
     finish_run();
   endtask
 
-  // RUN 8: INVALIDATION DURING A WALK
+  // WALK CACHE AFTER AN INVALIDATION
+  // The level-1 entry of a region is moved to a new table and the old table is reused for data that
+  // looks like valid leaves. Requests accepted after the invalidation's response must walk the new table.
+  task automatic walk_cache_inval();
+    string       kind_names [4] = '{"translate", "by VA", "by ASID", "all"};
+    logic [7:0]  asid = 8'd3;
+    logic [9:0]  region;
+    logic [19:0] vpn [2];
+    logic [21:0] old_table;
+    logic [21:0] moved_table;
+    logic [31:0] old_pte [2];
+    logic [31:0] new_pte [2];
+    logic [1:0]  kind;
+    logic [33:0] slow;
+    string       what;
+    int          port;
+    int          old_reads [2];
+    int          walk_tag;
+    int          inval_tag;
+    response_t   response;
+
+    axi_latency_min = 1;
+    axi_latency_max = 4;
+
+    // Rounds 0 to 2 move a pointer cached by two ports. Rounds 3 to 5 move it while a walk that has
+    // read it waits for its level-0 entry.
+    for (int round = 0; round < 6; round++) begin
+      kind = round % 3 == 0 ? BY_ASID : round % 3 == 1 ? BY_ALL : BY_VA;
+      region = round < 3 ? 10'd5 : 10'd6;
+      what = $sformatf("round %0d, invalidation %s", round, kind_names[kind]);
+      vpn[0] = {region, 10'($urandom_range(511))};
+      vpn[1] = {region, 10'($urandom_range(1023, 512))};
+      for (int k = 0; k < 2; k++) begin
+        old_pte[k] = random_leaf();
+        new_pte[k] = random_leaf();
+        map_page(asid, vpn[k], old_pte[k]);
+      end
+      old_table = table_of(asid, vpn[0]);
+      port = 2 + round % 2;
+
+      if (round < 3) begin
+        for (int p = 0; p < 2; p++) begin
+          lookup(p, vpn[0], asid, response);
+          expect_response($sformatf("%s: first walk on port %0d", what, p), response,
+                          expected(old_pte[0], 0, vpn[0], response.tag));
+        end
+      end else begin
+        slow = level0_address(old_table, vpn[0]);
+        slow_address[slow] = 40;
+        translate(0, vpn[0], asid, walk_tag);
+        wait_read(slow, reads_of(slow) + 1);
+      end
+
+      // Move the region to a new table, then invalidate.
+      moved_table = new_table();
+      for (int k = 0; k < 2; k++)
+        model.write(level0_address(moved_table, vpn[k]), new_pte[k], 2'd0, cycle);
+      model.write(address1(asid, vpn[0]), pointer(moved_table), 2'd0, cycle);
+      send(port, kind, vpn[0], asid, inval_tag);
+      wait_answer(port, inval_tag);
+
+      if (round >= 3) begin
+        if (!answered[0][walk_tag])
+          fail($sformatf("%s: invalidation answered before the walk it overtook", what));
+        if (accepted_at[port][inval_tag] >= answered_at[0][walk_tag])
+          fail($sformatf("%s: the invalidation was not accepted during the walk", what));
+        expect_response($sformatf("%s: requester of the overtaken walk", what), answer_of[0][walk_tag],
+                        expected(old_pte[0], 0, vpn[0], walk_tag));
+        slow_address.delete(slow);
+      end
+
+      // The old table is reused. Its words look like leaves, global in the by-ASID rounds, which keep
+      // global TLB entries but not walk-cache entries.
+      for (int k = 0; k < 2; k++) begin
+        model.write(level0_address(old_table, vpn[k]), random_leaf() | (kind == BY_ASID ? F_G : 8'h00), 2'd0,
+                    cycle);
+        old_reads[k] = reads_of(level0_address(old_table, vpn[k]));
+      end
+
+      // The page never cached first, then the one cached before the move
+      for (int k = 1; k >= 0; k--)
+        for (int p = 0; p < 2; p++) begin
+          lookup(p, vpn[k], asid, response);
+          expect_response($sformatf("%s: page %05h on port %0d", what, vpn[k], p), response,
+                          expected(new_pte[k], 0, vpn[k], response.tag));
+        end
+      for (int k = 0; k < 2; k++)
+        if (reads_of(level0_address(old_table, vpn[k])) != old_reads[k])
+          fail($sformatf("%s: a walk after the invalidation read the old table for page %05h", what, vpn[k]));
+      wait_idle();
+    end
+  endtask
+
+  // RUN 8: INVALIDATION DURING A WALK AND OF THE WALK CACHE
   task automatic run_inval_walk();
     logic [19:0] vpn;
     logic [31:0] old_pte;
@@ -1509,28 +1984,28 @@ module suhail_mmu_tb;
       vpn = {10'(round + 100), 10'($urandom)};
       old_pte = random_leaf();
       new_pte = random_leaf();
-      map_page(9'd8, vpn, old_pte);
-      slow = at_level1 ? address1(9'd8, vpn) : address0(9'd8, vpn);
+      map_page(8'd8, vpn, old_pte);
+      slow = at_level1 ? address1(8'd8, vpn) : address0(8'd8, vpn);
       slow_address[slow] = 40;
 
-      translate(0, vpn, 9'd8, tags[0]);
+      translate(0, vpn, 8'd8, tags[0]);
       wait_read(slow, 1);
 
       // The walk has read the old entry; the new one goes in behind it.
       if (at_level1) begin
         table_ppn = new_table();
-        model.write(address1(9'd8, vpn), pointer(table_ppn), 2'd0, cycle);
+        model.write(address1(8'd8, vpn), pointer(table_ppn), 2'd0, cycle);
         model.write(level0_address(table_ppn, vpn), new_pte, 2'd0, cycle);
       end else begin
-        map_page(9'd8, vpn, new_pte);
+        map_page(8'd8, vpn, new_pte);
       end
-      translate(1, vpn, 9'd8, tags[1]);
+      translate(1, vpn, 8'd8, tags[1]);
       while (!model.busy(1, tags[1]))
         @(negedge clk);
-      send(2, kind, vpn, 9'd8, tags[2]);
+      send(2, kind, vpn, 8'd8, tags[2]);
       while (!model.busy(2, tags[2]))
         @(negedge clk);
-      translate(3, vpn, 9'd8, tags[3]);
+      translate(3, vpn, 8'd8, tags[3]);
 
       for (int j = 0; j < 4; j++)
         wait_answer(j, tags[j]);
@@ -1539,22 +2014,99 @@ module suhail_mmu_tb;
       if (answered_at[2][tags[2]] < answered_at[0][tags[0]])
         fail($sformatf("round %0d: invalidation answered reads_start the walk it overtook", round));
       if (!at_level1) begin
-        expect_response($sformatf("round %0d: waiter on the overtaken walk", round), answer_of[1][tags[1]],
+        expect_response($sformatf("round %0d: miss behind the overtaken walk", round), answer_of[1][tags[1]],
                         expected(new_pte, 0, vpn, tags[1]));
         expect_response($sformatf("round %0d: request behind the invalidation", round), answer_of[3][tags[3]],
                         expected(new_pte, 0, vpn, tags[3]));
       end
 
-      lookup(0, vpn, 9'd8, response);
+      lookup(0, vpn, 8'd8, response);
       expect_response($sformatf("round %0d: request after the invalidation", round), response,
                       expected(new_pte, 0, vpn, response.tag));
       slow_address.delete(slow);
       wait_idle();
     end
+
+    // Empty TLB and walk cache, as after reset
+    invalidate(0, BY_ALL, 20'd0, 8'd0);
+    walk_cache_inval();
     finish_run();
   endtask
 
-  // RUN 9: MEGAPAGE PIECES
+  // MEGAPAGE FILTER ACROSS SWEEPS
+  // Two megapages share a VPN[19:16] region. A sweep that keeps the second one's pieces must leave the
+  // region marked, so that an invalidation by VA of the second one's base, a page never cached, still
+  // removes them.
+  task automatic mega_filter();
+    logic [7:0]  asid = 8'd20;
+    logic [7:0]  other = 8'd21;
+    logic [19:0] first;
+    logic [19:0] second;
+    logic [19:0] piece [3];
+    logic [31:0] first_pte;
+    logic [31:0] old_pte;
+    logic [31:0] new_pte;
+    string       what;
+    response_t   response;
+
+    axi_latency_min = 1;
+    axi_latency_max = 4;
+    for (int round = 0; round < 3; round++) begin
+      first = {round == 0 ? 4'h3 : round == 1 ? 4'hb : 4'h7, 16'h0000};
+      second = first + 20'h00400;
+      piece[0] = first + 20'h007;
+      piece[1] = second + 20'h005;
+      piece[2] = second + 20'h0f3;
+      first_pte = random_mega();
+      old_pte = random_mega();
+      new_pte = random_mega();
+      map_mega(asid, first, first_pte);
+      map_mega(asid, second, old_pte);
+
+      // Pieces of both on port 0, one of the second on port 1
+      lookup(0, piece[0], asid, response);
+      expect_response("piece of the first megapage", response, expected(first_pte, 1, piece[0], response.tag));
+      for (int k = 1; k < 3; k++) begin
+        lookup(0, piece[k], asid, response);
+        expect_response("piece of the second megapage", response, expected(old_pte, 1, piece[k], response.tag));
+      end
+      lookup(1, piece[1], asid, response);
+      expect_response("piece of the second megapage", response, expected(old_pte, 1, piece[1], response.tag));
+
+      // A sweep that keeps the second megapage's pieces
+      case (round)
+        0: begin
+          what = "after a sweep by VA in the first megapage";
+          invalidate(2, BY_VA, first + 20'h123, asid);
+        end
+        1: begin
+          what = "after a sweep by another ASID";
+          invalidate(2, BY_ASID, 20'd0, other);
+        end
+        default: begin
+          what = "after a sweep by VA of another ASID";
+          invalidate(2, BY_VA, first + 20'h123, other);
+        end
+      endcase
+
+      // Remap the second megapage and invalidate its base.
+      map_mega(asid, second, new_pte);
+      wait_cycles(4);
+      invalidate(3, BY_VA, second, asid);
+      for (int k = 1; k < 3; k++) begin
+        lookup(0, piece[k], asid, response);
+        expect_response($sformatf("piece %05h on port 0 %s", piece[k], what), response,
+                        expected(new_pte, 1, piece[k], response.tag));
+      end
+      lookup(1, piece[1], asid, response);
+      expect_response($sformatf("piece %05h on port 1 %s", piece[1], what), response,
+                      expected(new_pte, 1, piece[1], response.tag));
+      lookup(0, piece[0], asid, response);
+      expect_response($sformatf("first megapage %s", what), response, expected(first_pte, 1, piece[0], response.tag));
+    end
+  endtask
+
+  // RUN 9: MEGAPAGE PIECES AND FILTER
   task automatic run_megapage();
     logic [19:0] piece [2];
     logic [31:0] old_pte;
@@ -1570,62 +2122,66 @@ module suhail_mmu_tb;
     piece[1] = 20'h93001;
     old_pte = leaf(22'h2a5000, F_RWX);
     new_pte = leaf(22'h1b3000, F_V | F_R | F_A | F_D);
-    map_mega(9'd9, piece[0], old_pte);
-    map_page(9'd9, 20'h55012, random_leaf());
+    map_mega(8'd9, piece[0], old_pte);
+    map_page(8'd9, 20'h55012, random_leaf());
 
     for (int k = 0; k < 2; k++) begin
-      lookup(k, piece[k], 9'd9, response);
+      lookup(k, piece[k], 8'd9, response);
       expect_response("megapage piece", response, expected(old_pte, 1, piece[k], response.tag));
     end
-    lookup(2, 20'h55012, 9'd9, response);
+    lookup(2, 20'h55012, 8'd9, response);
 
-    // Cached pieces hit.
+    // Cached pieces hit on the ports that filled them.
     reads_start = reads_total;
     for (int k = 0; k < 2; k++)
-      lookup(k + 2, piece[k], 9'd9, response);
+      lookup(k, piece[k], 8'd9, response);
     if (reads_total != reads_start)
       fail("cached megapage piece walked again");
 
     // Write-protect the megapage, invalidate one piece, and both must change.
-    map_mega(9'd9, piece[0], new_pte);
+    map_mega(8'd9, piece[0], new_pte);
     wait_cycles(5);
-    invalidate(1, BY_VA, piece[0], 9'd9);
+    invalidate(1, BY_VA, piece[0], 8'd9);
     for (int k = 0; k < 2; k++) begin
-      lookup(k, piece[k], 9'd9, response);
+      lookup(k, piece[k], 8'd9, response);
       expect_response($sformatf("piece %0d after invalidation", k), response,
                       expected(new_pte, 1, piece[k], response.tag));
     end
 
     // An unrelated entry survives; a by-VA invalidation outside marked regions is quick.
     reads_start = reads_total;
-    lookup(3, 20'h55012, 9'd9, response);
+    lookup(2, 20'h55012, 8'd9, response);
     if (reads_total != reads_start)
       fail("invalidation by VA removed an unrelated entry");
-    map_page(9'd9, 20'h55013, random_leaf());
-    lookup(3, 20'h55013, 9'd9, response);
-    send(0, BY_VA, 20'h55013, 9'd9, tag);
+    map_page(8'd9, 20'h55013, random_leaf());
+    lookup(3, 20'h55013, 8'd9, response);
+    send(0, BY_VA, 20'h55013, 8'd9, tag);
     wait_answer(0, tag);
     if (answered_at[0][tag] - accepted_at[0][tag] > 50)
       fail($sformatf("invalidation by VA of an unmarked region took %0d cycles", answered_at[0][tag] - accepted_at[0][tag]));
+
+    // Empty TLB and filter, as after reset
+    invalidate(0, BY_ALL, 20'd0, 8'd0);
+    mega_filter();
     finish_run();
   endtask
 
   // ASID one bit away from the invalidated one, three at a time in an emptied walk cache
   task automatic asid_neighbours();
-    logic [8:0]  target = 9'h0aa;
-    logic [8:0]  asid;
+    logic [7:0]  target = 8'haa;
+    logic [7:0]  asid;
     logic [19:0] region;
     response_t   response;
     longint      reads_start;
     int          walks_start;
 
     for (int group = 0; group < 3; group++) begin
-      invalidate(0, BY_ALL, 20'd0, 9'd0);
+      invalidate(0, BY_ALL, 20'd0, 8'd0);
       region = 20'hb8000 + 20'(group * 'h400);
       map_page(target, region, random_leaf());
       lookup(0, region, target, response);
       for (int k = 1; k <= 3; k++) begin
-        asid = target ^ (9'd1 << (3 * group + k - 1));
+        asid = target ^ (8'd1 << ((3 * group + k - 1) % 8));
         map_page(asid, region + 20'(k), random_leaf());
         lookup(k, region + 20'(k), asid, response);
       end
@@ -1633,16 +2189,16 @@ module suhail_mmu_tb;
       invalidate(3, BY_ASID, 20'd0, target);
       reads_start = reads_total;
       for (int k = 1; k <= 3; k++) begin
-        asid = target ^ (9'd1 << (3 * group + k - 1));
+        asid = target ^ (8'd1 << ((3 * group + k - 1) % 8));
         lookup(k, region + 20'(k), asid, response);
       end
       if (reads_total != reads_start)
-        fail($sformatf("invalidation by ASID %03h removed a neighbouring ASID's entry", target));
+        fail($sformatf("invalidation by ASID %02h removed a neighbouring ASID's entry", target));
       walks_start = reads_of(address1(target, region));
       map_page(target, region + 20'd4, random_leaf());
       lookup(0, region + 20'd4, target, response);
       if (reads_of(address1(target, region)) != walks_start + 1)
-        fail($sformatf("invalidation by ASID %03h kept its walk cache", target));
+        fail($sformatf("invalidation by ASID %02h kept its walk cache", target));
     end
   endtask
 
@@ -1651,7 +2207,7 @@ module suhail_mmu_tb;
   task automatic scan_capture();
     logic [19:0] vpn = 20'hc5010;
     logic [19:0] page;
-    logic [8:0]  asid = 9'd21;
+    logic [7:0]  asid = 8'd21;
     int          tags [4];
     response_t   response;
     longint      reads_start;
@@ -1748,59 +2304,59 @@ module suhail_mmu_tb;
     start_up();
     axi_latency_min = 1;
     axi_latency_max = 4;
-    map_page(9'd10, page_a, random_leaf());
-    map_page(9'd11, page_b, random_leaf());
-    shared = table_of(9'd10, page_g);
-    model.write(address1(9'd11, page_g), pointer(shared), 2'd0, cycle);
-    map_page(9'd10, page_g, random_leaf() | F_G);
-    lookup(0, page_a, 9'd10, response);
-    lookup(1, page_b, 9'd11, response);
-    lookup(2, page_g, 9'd10, response);
-    lookup(3, page_g, 9'd11, response);
+    map_page(8'd10, page_a, random_leaf());
+    map_page(8'd11, page_b, random_leaf());
+    shared = table_of(8'd10, page_g);
+    model.write(address1(8'd11, page_g), pointer(shared), 2'd0, cycle);
+    map_page(8'd10, page_g, random_leaf() | F_G);
+    lookup(0, page_a, 8'd10, response);
+    lookup(1, page_b, 8'd11, response);
+    lookup(2, page_g, 8'd10, response);
+    lookup(3, page_g, 8'd11, response);
     wait_idle();
     check_errors();
 
-    core_reset_pulse(10, -1, 20'd0, 9'd0);
+    core_reset_pulse(10, -1, 20'd0, 8'd0);
     wait_cycles(3);
     reads_start = reads_total;
-    lookup(2, page_a, 9'd10, response);
+    lookup(2, page_a, 8'd10, response);
     if (reads_total - reads_start != 2)
       fail($sformatf("first request after rst_n made %0d reads, expected a two-level walk", reads_total - reads_start));
     enable_interrupts();
-    lookup(1, page_b, 9'd11, response);
-    lookup(0, page_g, 9'd10, response);
+    lookup(1, page_b, 8'd11, response);
+    lookup(0, page_g, 8'd10, response);
 
     // New entries without a fence; ASID 10 is invalidated first.
     new_a = random_leaf();
     new_b = random_leaf();
     new_g = random_leaf() | F_G;
-    map_page(9'd10, page_a, new_a);
-    map_page(9'd11, page_b, new_b);
-    map_page(9'd10, page_g, new_g);
+    map_page(8'd10, page_a, new_a);
+    map_page(8'd11, page_b, new_b);
+    map_page(8'd10, page_g, new_g);
     wait_cycles(4);
-    invalidate(3, BY_ASID, 20'd0, 9'd10);
+    invalidate(3, BY_ASID, 20'd0, 8'd10);
     reads_start = reads_total;
-    lookup(0, page_a, 9'd10, response);
+    lookup(2, page_a, 8'd10, response);
     expect_response("ASID entry after invalidation by ASID", response, expected(new_a, 0, page_a, response.tag));
     if (reads_total - reads_start != 2)
       fail("invalidation by ASID kept the walk cache of its ASID");
     reads_start = reads_total;
-    lookup(1, page_b, 9'd11, response);
-    lookup(2, page_g, 9'd11, response);
+    lookup(1, page_b, 8'd11, response);
+    lookup(0, page_g, 8'd11, response);
     if (reads_total != reads_start)
       fail("invalidation by ASID removed another ASID's or a global entry");
 
-    invalidate(0, BY_ALL, 20'd0, 9'd0);
-    lookup(1, page_b, 9'd11, response);
+    invalidate(0, BY_ALL, 20'd0, 8'd0);
+    lookup(1, page_b, 8'd11, response);
     expect_response("entry after invalidation of all", response, expected(new_b, 0, page_b, response.tag));
-    lookup(2, page_g, 9'd11, response);
+    lookup(2, page_g, 8'd11, response);
     expect_response("global entry after invalidation of all", response, expected(new_g, 0, page_g, response.tag));
 
-    // By VA from another ASID removes a global entry.
+    // By VA from another ASID and port removes a global entry.
     new_g = random_leaf() | F_G;
-    map_page(9'd10, page_g, new_g);
-    invalidate(3, BY_VA, page_g, 9'd12);
-    lookup(0, page_g, 9'd10, response);
+    map_page(8'd10, page_g, new_g);
+    invalidate(3, BY_VA, page_g, 8'd12);
+    lookup(2, page_g, 8'd10, response);
     expect_response("global entry after invalidation by VA", response, expected(new_g, 0, page_g, response.tag));
 
     asid_neighbours();
@@ -1814,7 +2370,7 @@ module suhail_mmu_tb;
     logic [31:0] writes [8] = '{32'hffff_0123, 32'd0, 32'd63, 32'd64, 32'd65, 32'h0000_ffff, 32'd1, 32'd1024};
 
     start_up();
-    add_pages(9'd11, 20'hb0000, 40, 1'b0);
+    add_pages(8'd11, 20'hb0000, 40, 1'b0);
     axi_latency_max = 6;
     traffic_gap = 3;
     inval_percent = 1;
@@ -1915,25 +2471,25 @@ module suhail_mmu_tb;
 
     start_up();
     for (int asid = 13; asid < 16; asid++) begin
-      add_pages(9'(asid), {4'h1, 8'(asid), 8'h00}, 6, 1'b0);
-      add_pages(9'(asid), {4'h1, 8'(asid), 8'h00} + 20'h400, 6, 1'b0);
-      add_pages(9'(asid), 20'h2_0010 + 20'(asid), 3, 1'b0);
-      add_pages(9'(asid), 20'h6_0000, 3, 1'b0);
-      map_mega(9'(asid), {4'hc, 6'(asid), 10'h000}, random_mega());
+      add_pages(8'(asid), {4'h1, 8'(asid), 8'h00}, 6, 1'b0);
+      add_pages(8'(asid), {4'h1, 8'(asid), 8'h00} + 20'h400, 6, 1'b0);
+      add_pages(8'(asid), 20'h2_0010 + 20'(asid), 3, 1'b0);
+      add_pages(8'(asid), 20'h6_0000, 3, 1'b0);
+      map_mega(8'(asid), {4'hc, 6'(asid), 10'h000}, random_mega());
       for (int k = 0; k < 3; k++)
-        pages.push_back('{9'(asid), {4'hc, 6'(asid), 10'(k * 9'h101)}});
-      pages.push_back('{9'(asid), {4'h5, 8'(asid), 8'h33}});
+        pages.push_back('{8'(asid), {4'hc, 6'(asid), 10'(k * 9'h101)}});
+      pages.push_back('{8'(asid), {4'h5, 8'(asid), 8'h33}});
     end
     // Global pages in one table that every ASID's root points to
-    shared = table_of(9'd13, 20'h3f000);
+    shared = table_of(8'd13, 20'h3f000);
     for (int asid = 14; asid < 16; asid++)
-      model.write(address1(9'(asid), 20'h3f000), pointer(shared), 2'd0, cycle);
+      model.write(address1(8'(asid), 20'h3f000), pointer(shared), 2'd0, cycle);
     for (int k = 0; k < 4; k++) begin
-      map_page(9'd13, 20'h3f000 + 20'(k), random_leaf() | F_G);
+      map_page(8'd13, 20'h3f000 + 20'(k), random_leaf() | F_G);
       for (int asid = 13; asid < 16; asid++)
-        pages.push_back('{9'(asid), 20'h3f000 + 20'(k)});
+        pages.push_back('{8'(asid), 20'h3f000 + 20'(k)});
     end
-    set_resp(address0(9'd14, {4'h1, 8'd14, 8'h02}), 2'd2);
+    set_resp(address0(8'd14, {4'h1, 8'd14, 8'h02}), 2'd2);
 
     axi_latency_max = 8;
     traffic_gap = 2;
@@ -1960,12 +2516,12 @@ module suhail_mmu_tb;
       "workload":    begin cycle_limit = 12000; run_workload();    end
       "latency":     begin cycle_limit = 8000;  run_latency();     end
       "core_reset":  begin cycle_limit = 8000;  run_core_reset();  end
-      "apb_reset":   begin cycle_limit = 8000;  run_apb_reset();   end
+      "apb_reset":   begin cycle_limit = 28000; run_apb_reset();   end
       "eviction":    begin cycle_limit = 8000;  run_eviction();    end
-      "shared_miss": begin cycle_limit = 10000; run_shared_miss(); end
+      "shared_miss": begin cycle_limit = 26000; run_shared_miss(); end
       "faults":      begin cycle_limit = 6000;  run_faults();      end
-      "inval_walk":  begin cycle_limit = 10000; run_inval_walk();  end
-      "megapage":    begin cycle_limit = 6000;  run_megapage();    end
+      "inval_walk":  begin cycle_limit = 18000; run_inval_walk();  end
+      "megapage":    begin cycle_limit = 14000; run_megapage();    end
       "first_miss":  begin cycle_limit = 20000; run_first_miss();  end
       "registers":   begin cycle_limit = 10000; run_registers();   end
       "random":      begin cycle_limit = 14000; run_random();      end
