@@ -95,8 +95,8 @@ Plan review
        the crossing rule.
      - serious
      - Each copy holds its own ``pclk`` bridge, voted in that domain, and each
-       side synchronizes its own copy's level. Address and write data are taken
-       from the pins.
+       side synchronizes its own copy's level. Address and write data were
+       taken from the pins, and are now held in the bridge (row 35).
      - signoff crossing check, upset test of a bridge flop in idle, APB reset
        runs (passed: upset test ``upset_bridge``, bench run ``apb_reset``, signoff crossings on the clock-tree database of run 008)
    * - 9
@@ -290,9 +290,15 @@ figures. They get the same review before the RTL is frozen.
      - serious
      - Open. Spreading the copies over their stripes cut global-route
        overflow by 70% but cannot clear a full cut. Fewer nets between copies
-       are needed, by fewer voted bits or a floorplan whose port nets do not
-       cross the cuts.
-     - global route of each placement (open: 128,766 overflow, run 007)
+       are needed, by fewer voted bits or a floorplan with more boundary
+       between the copies. Splitting each copy's placed cells at its median x
+       (run 009) gives about 2,150 nets between the halves of all three
+       copies, so six stripes of half the height, the halves of each copy
+       voted between neighbours, would carry about 3,200 to 3,600 nets on the
+       worst cut. Where the copies' SRAM pairs sit decides which halves can be
+       neighbours, so that floorplan needs its own review.
+     - global route of each placement (open: 128,766 overflow in run 007,
+       154,090 in run 009)
    * - 29
      - The copies gather next to their SRAM data pins, so the nets between
        copies crowd into a column about 1 mm wide under the west macro pair.
@@ -300,3 +306,81 @@ figures. They get the same review before the RTL is frozen.
      - The placer's target density is 40%, which spreads each copy over its
        stripe. The column remains the densest part of the route.
      - global route of each placement (open, run 007)
+
+Second plan review
+------------------
+
+A second reading of the plan against the requirements found the cases below.
+Each was worked through the plan as written. Rows 30 to 32 had already been
+closed by the specification, and rows 33 to 35 changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by (status)
+   * - 30
+     - The plan's invalidation clears TLB entries only. A level-1 pointer to
+       a table page that the OS has freed stays in the walk cache, so a later
+       miss reads a data word as a leaf PTE. An overtaken walk can also write
+       its old pointer after the invalidation.
+     - serious
+     - Already in the specification: an invalidation clears the walk-cache
+       entries for VPN[19:10], for the ASID, or all, in stage 3, and an
+       overtaken walk writes neither the walk cache nor the TLB (row 24).
+     - testbench run ``inval_walk``, its walk-cache part (passed)
+   * - 31
+     - The plan clears the megapage filter at the end of any full sweep. A
+       sweep by VA for one megapage then clears the bit that also marks a
+       second megapage in the same region, and a later invalidation by VA in
+       the second megapage clears one set only, leaving its other pieces.
+     - serious
+     - Already in the specification: every sweep clears the filter when it
+       starts and sets it again for each piece that it keeps (row 25).
+     - testbench run ``megapage``, its filter part (passed)
+   * - 32
+     - With the plan's hold on a full queue, a miss that read its set before a
+       fill can deadlock the pipeline with no walk active, or walk again and
+       put the page in both ways.
+     - serious
+     - Already in the specification: a translation is admitted only with a
+       free queue entry, so stage 3 never holds (row 20).
+     - testbench run ``shared_miss``, its full-queue part (passed)
+   * - 33
+     - ASIDs are local to a hart, and a simple OS uses ASID 0 on every core.
+       The tag, the walk-cache key and the queue match compare VPN and ASID
+       only, so core 1 receives core 0's page for the same VPN.
+     - critical
+     - Every TLB entry, walk-cache entry and queue match includes the port,
+       global entries too. The tag word holds eight ASID bits and the port in
+       place of ASID bit 8 and the spare bit. Invalidations still remove the
+       matching entries of every port.
+     - testbench run ``shared_miss``, its part with one ASID in several
+       address spaces (passed)
+   * - 34
+     - ``rst_n``, ``presetn``, ``pclk``, ``scan_en`` and ``test_mode`` pass
+       through input buffers shared by the copies. A transient on one of them
+       resets or loads all three copies at once, and the vote cannot correct
+       it.
+     - serious
+     - Each splits at its pin into one root buffer for each copy, in that
+       copy's region, and the pin net is kept from buffering. ``clk`` and
+       ``pclk`` split into branches at the clock tree. The shared-logic check
+       rejects any top-level cell on these nets that feeds two copies.
+     - own shared-logic check (failed on the first full pass's placement,
+       passed on the split placement)
+   * - 35
+     - The copies sample the APB address, direction and write data from the
+       pins. After a ``presetn`` assertion during a write, the master clears
+       its outputs while the core side samples them, so a wrong register or
+       value can be written and stays.
+     - serious
+     - Each bridge holds the three fields in ``pclk`` flops loaded in the
+       setup phase, only while idle and out of reset, and the copies sample
+       those flops.
+     - testbench run ``apb_reset``, its sweep of reset times with the pins
+       changing at different times (passed)

@@ -104,7 +104,11 @@ Valid leaves are cached in the TLB and valid level-1 pointers in the walk
 cache. Faults are never cached. Every cached entry belongs to the port that
 asked for it, global entries too, and a request uses only its own port's
 entries. Cores may therefore use one ASID for different address spaces, as
-hart-local ASIDs allow. Every translation returned is the content of
+hart-local ASIDs allow. The set index does not include the port, so the
+entries of several ports for one page share the two ways of their set. The
+walk cache is keyed by port, ASID and VPN[19:10], not by ``root``, so software
+that gives an ASID a new root table invalidates by that ASID first, as Sv32
+requires. Every translation returned is the content of
 the page tables at some time after the request was accepted, or an entry
 cached before that which no completed invalidation has removed (see Ordering).
 

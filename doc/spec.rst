@@ -294,7 +294,10 @@ ASID and port. A *held* miss waits for the walker to go idle.
   new entry.
 - At every walk end, held misses replay. They hit, become waiters, or the first
   of them to reach stage 3 becomes the next owner.
-- A replay keeps its queue entry and takes the slot of item 6 above.
+- A replay keeps its queue entry and takes the slot of item 6 above. Replays
+  and fault answers issue in turn from the entry after the last walk owner,
+  because new misses take the lowest free entries and a fixed order could pass
+  over a held miss at every walk end.
 - An invalidation in stage 3 overtakes the walk in progress, and any walk
   result whose fill has not started. The overtaken owner stops matching at
   once, and the walker neither caches its level-1 pointer nor fills its
@@ -612,7 +615,7 @@ cross-copy bits per copy              nets per cut use    source
 ===================================== ============ ====== ==========
 1,100 (plan)                          4,180        76%    plan
 1,250 (ceiling)                       4,630        84%    plan
-1,402 (current RTL)                   5,090        93%    estimate
+1,400 (current RTL)                   5,080        93%    estimate
 1,578 (eight walk-cache entries, run  5,610        102%   estimate
 001 netlist)
 ===================================== ============ ====== ==========
@@ -641,14 +644,16 @@ are the width of the cross-copy bundle (``XCOPY_W`` in ``mmu_pkg``).
 ================================= ======== ====================================
 item                              bits     basis
 ================================= ======== ====================================
-walk cache                        186      4 entries of valid, ASID, VPN[19:10]
-                                           and PPN (42 bits) with a parity
-                                           nibble, and a 2-bit victim pointer
-walker                            76       state, PTE address, last PTE flags
+walk cache                        190      4 entries of valid, port, ASID,
+                                           VPN[19:10] and PPN (43 bits) with a
+                                           parity nibble, and a 2-bit victim
+                                           pointer
+walker                            77       state, port, PTE address, last PTE
+                                           flags
 raw words                         132      4 words of 32 bits and 4 word flags
-request stages 1 to 3             189      3 operations of 63 bits
-pending-miss queue                264      entry states and walk control (20),
-                                           4 entries of 57 bits with a parity
+request stages 1 to 3             186      3 operations of 62 bits
+pending-miss queue                260      entry states and walk control (20),
+                                           4 entries of 56 bits with a parity
                                            nibble
 response buffers                  312      per port, the port register (39) and
                                            one held response (35) with a parity
@@ -663,7 +668,7 @@ register file                     91       registers, handshake and the request
                                            synchronizer's output
 APB bridge                        22       ``pclk`` state
 reset synchronizers               2        core and APB outputs
-total                             1,402
+total                             1,400
 ================================= ======== ====================================
 
 Two responses per port are the fewest that keep the full lookup rate. With a
@@ -675,29 +680,31 @@ in 7 cycles.
 The total is above the ceiling of 1,250 that the plan set, and the cuts are
 93% full. The walk cache is set to 4 entries, the lower bound of the accepted
 range of 4 to 16, because that bound is nearest the requirements' size of about
-35,000 instances and the design is well above it. Each entry costs 46 voted
+35,000 instances and the design is well above it. Each entry costs 47 voted
 bits a copy.
 
 Cells
 ~~~~~
 
-Synthesis of the current RTL, without wires, gives these cells. They are
-estimates until the netlist is placed.
+Synthesis of the RTL with port-private entries and the bridge's held transfer,
+without wires, gives these cells. They are estimates until the netlist is
+placed. The same synthesis of the RTL before those two changes gave 40,459
+cells and 0.402 mm2, and the netlist of run 002 had 46,665 cells.
 
 ============================================ =========== ============
 item (three copies and top)                  cells       area (mm2)
 ============================================ =========== ============
-flops (336 of them without reset)            5,628       0.139
-MAJ3 voter cells                             4,277       0.043
-XOR2 and XNOR2 (voter flags, SEC-DED,        11,083      0.097
+flops (417 of them without reset)            5,868       0.145
+MAJ3 voter cells                             4,280       0.043
+XOR2 and XNOR2 (voter flags, SEC-DED,        10,067      0.088
 compares)
 clock gates                                  42          0.001
-other logic and buffers                      25,629      0.157
+other logic and buffers                      20,589      0.126
 SRAM macros                                  6           (1.707)
-total                                        46,665      0.437
+total                                        40,852      0.402
 ============================================ =========== ============
 
-This is about a third above the requirements' estimate of about 35,000
+This is about a sixth above the requirements' estimate of about 35,000
 instances. Run 001 placed an earlier netlist of 65,071 cells with eight
 walk-cache entries and four responses per port.
 
@@ -750,9 +757,10 @@ refill out               clock-to-Q 0.75, second stage within 0.5 mm of the     
 APB in (20 ns)           input delay 8.0, buffer 0.3, wire 1.2, bridge logic    6.09
                          1.0, wire to the other copies 1.5, voter 0.8, setup
                          0.45, uncertainty 0.36, OCV 0.3
-APB to capture (12 ns    input delay 8.0, buffer 0.3, wire to the farthest      1.39
-bound)                   copy 1.2, hold multiplexer 0.3, setup 0.45,
-                         uncertainty 0.36
+APB to held transfer     input delay 8.0, buffer 0.3, wire 1.2, enable           9.39
+(20 ns)                  multiplexer 0.3, setup 0.45, uncertainty 0.36
+held transfer to         clock-to-Q 0.75, wire to the own copy 1.2, hold        8.94
+capture (12 ns bound)    multiplexer 0.3, setup 0.45, uncertainty 0.36
 APB out (20 ns)          clock-to-Q 0.75, wire 1.2, voter 0.8, buffer 0.3,      8.59
                          output delay 8.0, uncertainty 0.36
 ======================== ====================================================== ======
@@ -892,6 +900,10 @@ What the models leave out
   the filter's rebuild from the pieces a sweep keeps is not checked.
 - Misses held for the next walk, and lookups retried after a code error, are
   not modelled.
+- The models match misses on the page alone. Since translations became private
+  to a port, their rule that a page sits in one way at most stands for the
+  entries of one port, and the port match is left to the testbench. The models
+  were not changed or run again for it.
 - Resets, initialization and the APB block are left to the testbench.
 
 Decisions
@@ -1023,9 +1035,10 @@ trace calls for.
 Open points
 -----------
 
-- The design is about a third above the requirements' size, and its 1,402
-  voted bits a copy are above the ceiling of 1,250. The cuts between stripes
-  are estimated 93% full, and no global route has measured them yet.
+- The design is about a sixth above the requirements' size, and its 1,400
+  voted bits a copy are above the ceiling of 1,250. Global routes of runs 007
+  to 009 measured 5,200 to 5,900 nets on each cut between stripes, against
+  about 6,000 derated tracks, and overflowed.
 - The figures for the current netlist (cells, outline, regions, cuts) are
   estimates until it is placed. Timing of the current netlist with wires has
   not been run.

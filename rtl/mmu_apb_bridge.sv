@@ -4,13 +4,18 @@ module mmu_apb_bridge (
   input  logic        apb_rst_n,
   input  logic        apb_psel_i,
   input  logic        apb_penable_i,
+  input  logic        apb_pwrite_i,
   input  logic [11:2] apb_paddr_i,
+  input  logic [15:0] apb_pwdata_i,
   output logic [31:0] apb_prdata_o,
   output logic        apb_pready_o,
   output logic        apb_pslverr_o,
 
   // HANDSHAKE WITH THIS COPY'S REGISTER FILE
   output logic        req_o,
+  output logic        held_write_o,       // from the setup phase
+  output logic [9:0]  held_word_o,
+  output logic [15:0] held_data_o,
   input  logic        ack_i,              // clk domain
   input  logic        ready_i,            // clk domain
   input  logic [15:0] rdata_i,            // clk domain, held while ack_i is high
@@ -66,10 +71,12 @@ module mmu_apb_bridge (
   // later. A new request therefore waits seven cycles after the reset and then for the
   // synchronized acknowledge to be low, so it never meets the old handshake.
   logic settled;
+  logic idle;
   logic start;
 
   assign settled = (settle_q == 3'd7);
-  assign start   = apb_psel_i && apb_penable_i && !req_q && !pready_q && settled && !ack_sync;
+  assign idle    = settled && !req_q && !pready_q;
+  assign start   = idle && apb_psel_i && apb_penable_i && !ack_sync;
 
   always_comb begin
     settle_next  = settled ? settle_q : settle_q + 3'd1;
@@ -135,8 +142,29 @@ module mmu_apb_bridge (
     end
   end
 
+  // HELD WRITE, ADDRESS AND DATA
+  // Loaded from the setup phase until the request rises and held from then on,
+  // also through presetn whatever the master drives. The enable leaves out the
+  // acknowledge synchronizer, whose copies may resolve a cycle apart, so that
+  // every copy loads on the same edges. No reset and no voter, because an upset
+  // reaches only this copy's capture and is outvoted in the register file.
+  logic        held_write_q;
+  logic [9:0]  held_word_q;
+  logic [15:0] held_data_q;
+
+  always_ff @(posedge pclk) begin
+    if (idle && apb_psel_i) begin
+      held_write_q <= apb_pwrite_i;
+      held_word_q  <= apb_paddr_i;
+      held_data_q  <= apb_pwdata_i;
+    end
+  end
+
   // OUTPUTS
   assign req_o         = req_q;
+  assign held_write_o  = held_write_q;
+  assign held_word_o   = held_word_q;
+  assign held_data_o   = held_data_q;
   assign apb_prdata_o  = {16'd0, prdata_q};
   assign apb_pready_o  = pready_q;
   assign apb_pslverr_o = pslverr_q;

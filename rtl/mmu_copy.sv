@@ -63,7 +63,8 @@ module mmu_copy
 
   logic        walk_start;
   logic [19:0] walk_vpn;
-  logic [8:0]  walk_asid;
+  logic [7:0]  walk_asid;
+  logic [1:0]  walk_port;
   logic [21:0] walk_root;
   logic        walk_idle;
   logic        walk_result_valid;
@@ -76,7 +77,7 @@ module mmu_copy
   logic        walk_stale;
   logic        walk_inval;
   logic [1:0]  walk_inval_kind;
-  logic [8:0]  walk_inval_asid;
+  logic [7:0]  walk_inval_asid;
   logic [9:0]  walk_inval_vpn1;
 
   // RESETS
@@ -129,6 +130,7 @@ module mmu_copy
     .start_i               (walk_start),
     .vpn_i                 (walk_vpn),
     .asid_i                (walk_asid),
+    .port_i                (walk_port),
     .root_i                (walk_root),
     .idle_o                (walk_idle),
     .result_valid_o        (walk_result_valid),
@@ -170,6 +172,7 @@ module mmu_copy
     .walk_start_o        (walk_start),
     .walk_vpn_o          (walk_vpn),
     .walk_asid_o         (walk_asid),
+    .walk_port_o         (walk_port),
     .walk_root_o         (walk_root),
     .walk_idle_i         (walk_idle),
     .walk_result_valid_i (walk_result_valid),

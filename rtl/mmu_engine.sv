@@ -19,7 +19,8 @@ module mmu_engine
   // WALKER
   output logic                  walk_start_o,
   output logic [19:0]           walk_vpn_o,
-  output logic [8:0]            walk_asid_o,
+  output logic [7:0]            walk_asid_o,
+  output logic [1:0]            walk_port_o,
   output logic [21:0]           walk_root_o,
   input  logic                  walk_idle_i,
   input  logic                  walk_result_valid_i,
@@ -34,7 +35,7 @@ module mmu_engine
   input  logic                  walk_stale_i,
   output logic                  walk_inval_o,
   output logic [1:0]            walk_inval_kind_o,
-  output logic [8:0]            walk_inval_asid_o,
+  output logic [7:0]            walk_inval_asid_o,
   output logic [9:0]            walk_inval_vpn1_o,
 
   // REGISTER BLOCK
@@ -158,7 +159,7 @@ module mmu_engine
       offered[p].kind = req_data_i[64*p + REQ_KIND +: 2] == KIND_TRANSLATE ? OP_LOOKUP
                       : 4'(req_data_i[64*p + REQ_KIND +: 2]) + 4'd2;
       offered[p].vpn  = req_data_i[64*p + REQ_VPN +: 20];
-      offered[p].asid = req_data_i[64*p + REQ_ASID +: 9];
+      offered[p].asid = req_data_i[64*p + REQ_ASID +: 8];
       offered[p].root = req_data_i[64*p + REQ_ROOT +: 22];
       offered[p].tag  = req_data_i[64*p + REQ_TAG +: 4];
       offered[p].port = 2'(p);
@@ -226,10 +227,10 @@ module mmu_engine
     fill_trans.w   = walk_flags_i[1];
     fill_trans.r   = walk_flags_i[0];
     fill_trans.ppn = walk_ppn_i;
-    fill_tag.spare = 1'b0;
     fill_tag.d     = walk_flags_i[6];
     fill_tag.mega  = walk_mega_i;
     fill_tag.g     = walk_flags_i[4];
+    fill_tag.port  = s1.port;
     fill_tag.asid  = s1.asid;
     fill_tag.vpn   = s1.vpn[19:8];
     fill_tag.valid = 1'b1;
@@ -308,6 +309,7 @@ module mmu_engine
     .start_o               (walk_start_o),
     .start_vpn_o           (walk_vpn_o),
     .start_asid_o          (walk_asid_o),
+    .start_port_o          (walk_port_o),
     .start_root_o          (walk_root_o),
     .idle_i                (walk_idle_i),
     .result_valid_i        (walk_result_valid_i),

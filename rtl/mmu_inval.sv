@@ -38,7 +38,7 @@ module mmu_inval
   // WALK CACHE
   output logic                          walker_inval_o,
   output logic [1:0]                    walker_inval_kind_o,
-  output logic [8:0]                    walker_inval_asid_o,
+  output logic [7:0]                    walker_inval_asid_o,
   output logic [9:0]                    walker_inval_vpn1_o,
 
   // VOTING
@@ -71,8 +71,9 @@ module mmu_inval
   assign start_all = start_kind != 2'd1 || filter_q[s3_i.vpn[19:16]];
   assign last_set  = state_q.set == 8'hff;
 
+  // The port is left out, so an invalidation removes the entries of every port.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic sweep_clear(tag_word_t word, logic [1:0] kind, logic [19:0] vpn, logic [8:0] asid, logic [7:0] set);
+  function automatic logic sweep_clear(tag_word_t word, logic [1:0] kind, logic [19:0] vpn, logic [7:0] asid, logic [7:0] set);
   /* verilator lint_on UNUSEDSIGNAL */
     logic asid_match;
     logic exact;

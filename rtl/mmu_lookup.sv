@@ -223,10 +223,8 @@ module mmu_lookup
   // The compare runs on the uncorrected words, in parallel with the syndrome.
   // A lookup that finds any nonzero syndrome is retried after the scrubber has
   // rewritten the set, so the correction stays off the cycle-3 path.
-  /* verilator lint_off UNUSEDSIGNAL */
-  tag_word_t   tag0;              // spare bit unused
+  tag_word_t   tag0;
   tag_word_t   tag1;
-  /* verilator lint_on UNUSEDSIGNAL */
   trans_word_t trans0;
   trans_word_t trans1;
   logic        hit_mega;
@@ -240,8 +238,11 @@ module mmu_lookup
   assign trans0 = raw_q[WORD_TRANS0][25:0];
   assign trans1 = raw_q[WORD_TRANS1][25:0];
 
-  assign match[0] = tag0.valid && tag0.vpn == state_q.s3.vpn[19:8] && (tag0.g || tag0.asid == state_q.s3.asid);
-  assign match[1] = tag1.valid && tag1.vpn == state_q.s3.vpn[19:8] && (tag1.g || tag1.asid == state_q.s3.asid);
+  // The port is compared for global entries too, because each core owns its entries.
+  assign match[0] = tag0.valid && tag0.vpn == state_q.s3.vpn[19:8] && tag0.port == state_q.s3.port
+                 && (tag0.g || tag0.asid == state_q.s3.asid);
+  assign match[1] = tag1.valid && tag1.vpn == state_q.s3.vpn[19:8] && tag1.port == state_q.s3.port
+                 && (tag1.g || tag1.asid == state_q.s3.asid);
 
   assign way_valid_o = {tag1.valid, tag0.valid};
   assign hit_mega    = match[0] ? tag0.mega : tag1.mega;

@@ -8,7 +8,7 @@ package mmu_pkg;
 
   // REQUEST FIELDS
   localparam int REQ_VPN  = 0;
-  localparam int REQ_ASID = 20;
+  localparam int REQ_ASID = 20;   // eight bits, bit 28 reserved
   localparam int REQ_ROOT = 29;
   localparam int REQ_TAG  = 51;
   localparam int REQ_KIND = 55;
@@ -59,11 +59,11 @@ package mmu_pkg;
 
   // TLB WORDS, DATA PART
   typedef struct packed {
-    logic        spare;
     logic        d;
     logic        mega;
     logic        g;
-    logic [8:0]  asid;
+    logic [1:0]  port;    // the port that filled it
+    logic [7:0]  asid;
     logic [11:0] vpn;     // VPN[19:8]
     logic        valid;
   } tag_word_t;
@@ -154,7 +154,7 @@ package mmu_pkg;
   typedef struct packed {
     logic [3:0]  kind;
     logic [19:0] vpn;      // maintenance operations carry their set in [7:0]
-    logic [8:0]  asid;
+    logic [7:0]  asid;
     logic [21:0] root;
     logic [3:0]  tag;
     logic [1:0]  port;
@@ -209,7 +209,7 @@ package mmu_pkg;
 
   typedef struct packed {
     logic [19:0] vpn;
-    logic [8:0]  asid;
+    logic [7:0]  asid;
     logic [21:0] root;
     logic [3:0]  tag;
     logic [1:0]  port;

@@ -35,7 +35,8 @@ module mmu_pmq
   output logic [3:0]                         fill_region_o,
   output logic                               start_o,
   output logic [19:0]                        start_vpn_o,
-  output logic [8:0]                         start_asid_o,
+  output logic [7:0]                         start_asid_o,
+  output logic [1:0]                         start_port_o,
   output logic [21:0]                        start_root_o,
   input  logic                               idle_i,
   input  logic                               result_valid_i,
@@ -86,10 +87,12 @@ module mmu_pmq
   assign entry_state = state_q.entry_state;
 
   // ENTRY SEARCH
+  // Issue starts at the entry after the last walk owner. The first replay to
+  // reach cycle 3 takes the next walk, and new misses fill the lowest free
+  // entries, so a fixed order could pass over a held miss at every walk end.
   always_comb begin
     first_free_o = '0;
     any_free     = 1'b0;
-    issue_index  = '0;
     for (int i = PMQ_ENTRIES - 1; i >= 0; i--) begin
       free[i]     = entry_state[i] == PMQ_FREE;
       issuable[i] = entry_state[i] == PMQ_REPLAY
@@ -99,8 +102,12 @@ module mmu_pmq
         first_free_o = 2'(i);
         any_free     = 1'b1;
       end
-      if (issuable[i]) begin
-        issue_index = 2'(i);
+    end
+
+    issue_index = '0;
+    for (int k = PMQ_ENTRIES - 1; k >= 0; k--) begin
+      if (issuable[state_q.walk_owner + 2'(k + 1)]) begin
+        issue_index = state_q.walk_owner + 2'(k + 1);
       end
     end
   end
@@ -108,11 +115,13 @@ module mmu_pmq
   assign free_o = free;
 
   // MATCH AGAINST THE LIVE WALK
+  // ASIDs are local to a core, so a miss joins only its own port's walk.
   for (genvar i = 0; i < PMQ_ENTRIES; i++) begin : g_match
     assign match[i] = entry_state[i] == PMQ_WALK
                    && state_q.walk_live
                    && entry_q[i].vpn == s3_i.vpn
-                   && entry_q[i].asid == s3_i.asid;
+                   && entry_q[i].asid == s3_i.asid
+                   && entry_q[i].port == s3_i.port;
   end
 
   assign victim = !way_valid_i[0] ? 1'b0
@@ -297,6 +306,7 @@ module mmu_pmq
   assign start_o      = state_q.walk_start && idle_i && !inval_now;
   assign start_vpn_o  = owner.vpn;
   assign start_asid_o = owner.asid;
+  assign start_port_o = owner.port;
   assign start_root_o = owner.root;
   assign result_ack_o = op_is_walk_end(s3_i.kind);
 

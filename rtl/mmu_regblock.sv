@@ -31,6 +31,9 @@ module mmu_regblock #(
   localparam int BW = BRIDGE_XW;
 
   logic        req;
+  logic        held_write;
+  logic [9:0]  held_word;
+  logic [15:0] held_data;
   logic        ack;
   logic        ready;
   logic [15:0] rdata;
@@ -47,9 +50,9 @@ module mmu_regblock #(
     .ack_o            (ack),
     .ready_o          (ready),
     .rdata_o          (rdata),
-    .apb_pwrite_i     (apb_pwrite_i),
-    .apb_paddr_i      (apb_paddr_i[11:2]),
-    .apb_pwdata_i     (apb_pwdata_i[15:0]),
+    .pwrite_i         (held_write),
+    .word_i           (held_word),
+    .pwdata_i         (held_data),
     .err_hit_i        (err_hit_i),
     .scrub_interval_o (scrub_interval_o),
     .irq_o            (irq_o),
@@ -65,11 +68,16 @@ module mmu_regblock #(
     .apb_rst_n     (apb_rst_n),
     .apb_psel_i    (apb_psel_i),
     .apb_penable_i (apb_penable_i),
+    .apb_pwrite_i  (apb_pwrite_i),
     .apb_paddr_i   (apb_paddr_i[11:2]),
+    .apb_pwdata_i  (apb_pwdata_i[15:0]),
     .apb_prdata_o  (apb_prdata_o),
     .apb_pready_o  (apb_pready_o),
     .apb_pslverr_o (apb_pslverr_o),
     .req_o         (req),
+    .held_write_o  (held_write),
+    .held_word_o   (held_word),
+    .held_data_o   (held_data),
     .ack_i         (ack),
     .ready_i       (ready),
     .rdata_i       (rdata),

@@ -12,10 +12,10 @@ module mmu_regfile #(
   output logic        ready_o,
   output logic [15:0] rdata_o,
 
-  // APB PINS, STABLE WHILE THE REQUEST IS HIGH
-  input  logic        apb_pwrite_i,
-  input  logic [11:2] apb_paddr_i,
-  input  logic [15:0] apb_pwdata_i,
+  // HELD BY THE BRIDGE, STABLE WHILE THE REQUEST IS HIGH
+  input  logic        pwrite_i,
+  input  logic [9:0]  word_i,
+  input  logic [15:0] pwdata_i,
 
   input  logic [2:0]  err_hit_i,
   output logic [15:0] scrub_interval_o,
@@ -32,7 +32,7 @@ module mmu_regfile #(
 
   logic        ready_q;                  // core_ready_i, so that the bridge synchronizes a flop
   logic        ack_q;
-  logic        taken_q;                  // request level seen and the pins captured
+  logic        taken_q;                  // request level seen and the transfer captured
   logic [15:0] rdata_q;
   logic [15:0] scrub_interval_q;
   logic [2:0][15:0] count_q;
@@ -89,11 +89,12 @@ module mmu_regfile #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // PIN CAPTURE
-  // The address, write and write data are taken from the pins on the edge
-  // after the request level arrives, while APB holds them, and are decoded a
-  // cycle later. The capture flops are not voted, like a synchronizer stage: an
-  // upset in one copy's capture is outvoted in the register file a stage later.
+  // TRANSFER CAPTURE
+  // The write, address and write data are taken from this copy's bridge on the
+  // edge after the request level arrives, while the bridge holds them, and are
+  // decoded a cycle later. The capture flops are not voted, like a synchronizer
+  // stage: an upset in one copy's capture is outvoted in the register file a
+  // stage later.
   logic        capture;
   logic        pwrite_q;
   logic [9:0]  word_q;
@@ -107,9 +108,9 @@ module mmu_regfile #(
       word_q   <= '0;
       pwdata_q <= '0;
     end else if (capture) begin
-      pwrite_q <= apb_pwrite_i;
-      word_q   <= apb_paddr_i;
-      pwdata_q <= apb_pwdata_i;
+      pwrite_q <= pwrite_i;
+      word_q   <= word_i;
+      pwdata_q <= pwdata_i;
     end
   end
 

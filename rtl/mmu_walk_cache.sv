@@ -10,7 +10,8 @@ module mmu_walk_cache
   input  logic        scan_en,
 
   // LOOKUP AND FILL KEY
-  input  logic [8:0]  key_asid_i,
+  input  logic [1:0]  key_port_i,
+  input  logic [7:0]  key_asid_i,
   input  logic [9:0]  key_vpn1_i,
   output logic        hit_o,
   output logic [21:0] hit_ppn_o,
@@ -20,7 +21,7 @@ module mmu_walk_cache
   // INVALIDATION
   input  logic        inval_i,
   input  logic [1:0]  inval_kind_i,
-  input  logic [8:0]  inval_asid_i,
+  input  logic [7:0]  inval_asid_i,
   input  logic [9:0]  inval_vpn1_i,
 
   output logic [2:0]  differ_o,
@@ -57,7 +58,8 @@ module mmu_walk_cache
     hit_o = 1'b0;
     hit_ppn_o = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_q[i].valid && entry_q[i].asid == key_asid_i && entry_q[i].vpn1 == key_vpn1_i) begin
+      if (entry_q[i].valid && entry_q[i].port == key_port_i && entry_q[i].asid == key_asid_i
+          && entry_q[i].vpn1 == key_vpn1_i) begin
         hit_o = 1'b1;
         hit_ppn_o = hit_ppn_o | entry_q[i].ppn;
       end
@@ -103,7 +105,7 @@ module mmu_walk_cache
     walk_entry_t word_q;
     walk_entry_t word_next;
 
-    // invalidation match
+    // invalidation match, any port
     assign clear[i] = inval_i & ((inval_kind_i == 2'd3)
                                | (inval_kind_i == 2'd1 && word_q.vpn1 == inval_vpn1_i)
                                | (inval_kind_i == 2'd2 && word_q.asid == inval_asid_i));
@@ -115,6 +117,7 @@ module mmu_walk_cache
       word_next = word_q;
       if (write[i]) begin
         word_next.valid = 1'b1;
+        word_next.port  = key_port_i;
         word_next.asid  = key_asid_i;
         word_next.vpn1  = key_vpn1_i;
         word_next.ppn   = write_ppn_i;

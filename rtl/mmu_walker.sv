@@ -12,7 +12,8 @@ module mmu_walker
   // WALK REQUEST
   input  logic        start_i,
   input  logic [19:0] vpn_i,
-  input  logic [8:0]  asid_i,
+  input  logic [7:0]  asid_i,
+  input  logic [1:0]  port_i,
   input  logic [21:0] root_i,
   output logic        idle_o,
 
@@ -29,7 +30,7 @@ module mmu_walker
   // WALK-CACHE INVALIDATION
   input  logic        inval_i,
   input  logic [1:0]  inval_kind_i,     // 1 by VA, 2 by ASID, 3 all
-  input  logic [8:0]  inval_asid_i,
+  input  logic [7:0]  inval_asid_i,
   input  logic [9:0]  inval_vpn1_i,
 
   // AXI4 READ MASTER
@@ -100,6 +101,7 @@ module mmu_walker
           state_next.stale   = 1'b0;
           state_next.vpn     = vpn_i;
           state_next.asid    = asid_i;
+          state_next.port    = port_i;
           state_next.address = {root_i, vpn_i[19:10]};
         end
       end
@@ -187,6 +189,7 @@ module mmu_walker
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .key_port_i   (state_q.port),
     .key_asid_i   (state_q.asid),
     .key_vpn1_i   (state_q.vpn[19:10]),
     .hit_o        (hit),

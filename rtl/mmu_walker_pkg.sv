@@ -4,7 +4,8 @@ package mmu_walker_pkg;
   // WALK CACHE ENTRY
   typedef struct packed {
     logic        valid;
-    logic [8:0]  asid;
+    logic [1:0]  port;
+    logic [7:0]  asid;
     logic [9:0]  vpn1;   // VPN[19:10]
     logic [21:0] ppn;    // level-0 table
   } walk_entry_t;
@@ -40,7 +41,8 @@ package mmu_walker_pkg;
     logic        stale;
     logic        error;     // SLVERR or DECERR on the last read
     logic [19:0] vpn;
-    logic [8:0]  asid;
+    logic [7:0]  asid;
+    logic [1:0]  port;
     logic [31:0] address;   // ar_addr[33:2]
     walk_flags_t flags;     // of the last PTE read
   } walk_state_t;

@@ -37,21 +37,21 @@ reason = "the APB bridge's request level, the core side's acknowledge level and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_paddr"]
+from = ["u_copy0.u_regblock.held_word", "u_copy1.u_regblock.held_word", "u_copy2.u_regblock.held_word"]
 to = ["u_copy0.u_regblock.u_regfile.word_q", "u_copy1.u_regblock.u_regfile.word_q", "u_copy2.u_regblock.u_regfile.word_q"]
-reason = "the core side samples the APB address while the synchronized request is high, and APB holds it stable until apb_pready"
+reason = "the bridge holds the APB address from the setup phase while its request is high, also through presetn, and its own copy's core side samples it while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_pwrite"]
+from = ["u_copy0.u_regblock.held_write", "u_copy1.u_regblock.held_write", "u_copy2.u_regblock.held_write"]
 to = ["u_copy0.u_regblock.u_regfile.pwrite_q", "u_copy1.u_regblock.u_regfile.pwrite_q", "u_copy2.u_regblock.u_regfile.pwrite_q"]
-reason = "the core side samples the APB direction while the synchronized request is high, and APB holds it stable until apb_pready"
+reason = "the bridge holds the APB direction from the setup phase while its request is high, also through presetn, and its own copy's core side samples it while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_pwdata"]
+from = ["u_copy0.u_regblock.held_data", "u_copy1.u_regblock.held_data", "u_copy2.u_regblock.held_data"]
 to = ["u_copy0.u_regblock.u_regfile.pwdata_q", "u_copy1.u_regblock.u_regfile.pwdata_q", "u_copy2.u_regblock.u_regfile.pwdata_q"]
-reason = "the core side samples the APB write data while the synchronized request is high, and APB holds it stable until apb_pready"
+reason = "the bridge holds the APB write data from the setup phase while its request is high, also through presetn, and its own copy's core side samples it while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,6 +86,11 @@ reason = "registers are word-aligned"
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every register is 16 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["miss0_req_data[28]", "miss1_req_data[28]", "miss2_req_data[28]", "miss3_req_data[28]"]
+reason = "the cores implement eight ASID bits, so bit 8 of the request's ASID is reserved"
 
 [[allow]]
 what = "unread_input"

@@ -9,7 +9,7 @@ RESET_LIMIT ?= 900
 # run-time copy declares it earlier. The copy also turns off the model's access messages.
 
 # The netlist is flattened and its buses split into single-bit nets before Icarus reads it.
-# Icarus passes a whole bus on every change of one bit, and the 1402-bit buses between the
+# Icarus passes a whole bus on every change of one bit, and the 1,400-bit buses between the
 # copies made a run take about 35 times longer.
 RESET_PREPARE = read_verilog -lib $(RESET_CELLS)/sky130_fd_sc_hd__blackbox.v; \
   read_verilog -lib $(RESET_DIR)/sram_model.v; read_verilog $(NETLIST); \

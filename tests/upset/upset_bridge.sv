@@ -3,6 +3,9 @@
 // INJECTION POINTS
 `define REQ_TARGET u_dut.u_mmu.u_copy1.u_regblock.u_bridge.req_q     // APB bridge request, copy 1
 `define REQ_SECOND u_dut.u_mmu.u_copy2.u_regblock.u_bridge.req_q     // taken too with +double
+`define HELD_TARGET u_dut.u_mmu.u_copy1.u_regblock.u_bridge.held_data_q   // held write data, copy 1
+`define HELD_SECOND u_dut.u_mmu.u_copy2.u_regblock.u_bridge.held_data_q   // taken too with +double
+`define HELD_BIT    5
 `define DUT_ACK    u_dut.u_mmu.u_copy0.u_regblock.u_regfile.ack_q
 `define REF_ACK    u_ref.u_mmu.u_copy0.u_regblock.u_regfile.ack_q
 
@@ -12,6 +15,10 @@ module upset_bridge;
 
   // bridge voters are not counted, and the request voter behind its synchronizer neither
   localparam logic [47:0] EXPECTED_DELTA = '0;
+
+  // the held data reaches copy 1's register file, whose vote counts it once
+  localparam logic [47:0] EXPECTED_HELD_DELTA = {16'd0, 16'd1, 16'd0};
+  localparam logic [15:0] HELD_VALUE          = 16'd96;
 
   // REGISTER ACCESSES
   int dut_accesses = 0;
@@ -69,6 +76,31 @@ module upset_bridge;
       note_error($sformatf("SCRUB_INTERVAL reads %h after the upset", dut_data));
     end
     check_counts(EXPECTED_DELTA);
+
+    // UPSET IN THE HELD WRITE DATA
+    // The flop is flipped just after the request rises, before the core side captures it.
+    fork
+      apb(1'b1, 12'h000, 32'(HELD_VALUE), dut_data, ref_data, dut_error, ref_error);
+      begin
+        wait (`REQ_TARGET === 1'b1);
+        #1;
+        if (`HELD_TARGET !== HELD_VALUE) begin
+          note_error($sformatf("the bridge holds %h, not the written %h", `HELD_TARGET, HELD_VALUE));
+        end
+        `HELD_TARGET[`HELD_BIT] = ~`HELD_TARGET[`HELD_BIT];
+        if (double_upset) begin
+          `HELD_SECOND[`HELD_BIT] = ~`HELD_SECOND[`HELD_BIT];
+        end
+      end
+    join
+    if (dut_error !== 1'b0) begin
+      note_error("the write ended with pslverr");
+    end
+    apb(1'b0, 12'h000, 32'd0, dut_data, ref_data, dut_error, ref_error);
+    if (dut_data !== 32'(HELD_VALUE) || dut_error !== 1'b0) begin
+      note_error($sformatf("SCRUB_INTERVAL reads %h after the upset in the held data", dut_data));
+    end
+    check_counts(EXPECTED_HELD_DELTA);
     conclude("upset_bridge");
   end
 

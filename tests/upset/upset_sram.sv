@@ -94,8 +94,9 @@ module upset_sram;
     end
 
     // HITS BEFORE THE SCRUBBER COMES
+    // The entry belongs to port 0, and other ports would walk and fill the set for themselves.
     for (int i = 0; i < 16; i++) begin
-      send_translate(i % 4, TARGET_VPN);
+      send_translate(0, TARGET_VPN);
     end
     waited = 0;
     while (target_word(found_way, found_word) !== clean_word(found_way, found_word) && waited < 40000) begin
@@ -114,7 +115,7 @@ module upset_sram;
 
     // MORE HITS AFTER THE REWRITE
     for (int i = 0; i < 8; i++) begin
-      send_translate(i % 4, TARGET_VPN);
+      send_translate(0, TARGET_VPN);
     end
     wait_idle(4000);
     repeat (200) @(posedge clk);
