@@ -15,7 +15,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_design_area
-report_power
+report_power -scene slow
 
 # VIEWS
 write_db $out/final.odb
