@@ -8,7 +8,7 @@ BUILD   ?= build
 all: place
 
 help:
-	@echo "targets: bench upset model synth floorplan place cts grt route finish gds early check-floorplan checks scan-shift reset-sim ci signoff"
+	@echo "targets: bench upset model synth floorplan place cts grt route finish gds views early check-floorplan checks scan-shift reset-sim ci signoff"
 
 include flow/flow.mk
 include tb/tb.mk
@@ -33,7 +33,7 @@ ci-function:
 	signoff run signoff/suhail_mmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off run in every mode and the project's own checks. Every part runs
+# The whole flow to GDS, the sign-off run in every mode, the project's own checks and the hand-off views. Every part runs
 # even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) gds
@@ -42,6 +42,7 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

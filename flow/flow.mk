@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts grt route finish gds early check-floorplan FORCE
+.PHONY: synth floorplan place cts grt route finish gds views early check-floorplan FORCE
 
 FLOW_OUT     ?= $(BUILD)/suhail_mmu
 RTL_PACKAGES ?= rtl/mmu_infra_pkg.sv rtl/mmu_walker_pkg.sv rtl/mmu_pkg.sv
@@ -97,7 +97,8 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.hash $(FLOW_OUT)/route.odb
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,finish)
 
 # GDS
-# The layer map's LEF paths are taken relative to the DEF, so the technology file is written beside it.
+# The layer map's LEF paths are taken relative to the DEF, so the technology file is written beside it. KLayout
+# takes the format from the file's extension, so the file is written under a .gds name and renamed when whole.
 SC_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -108,10 +109,20 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(FLOW_OUT)/klayout_tech.lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
 	  --reference-dir $(FLOW_OUT)
 	klayout -zz -rd design_name=suhail_mmu -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(FLOW_OUT)/final_new.gds -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 	@if grep -q "ERROR" $(FLOW_OUT)/gds.log; then grep ERROR $(FLOW_OUT)/gds.log | head; exit 1; fi
-	mv $@.new $@
+	mv $(FLOW_OUT)/final_new.gds $@
+
+# HAND-OFF VIEWS
+# SPEF, Liberty and LEF of the final database; the netlist, DEF and SDC come from the finish stage.
+$(FLOW_OUT)/views/suhail_mmu_slow.lib: $(FLOW_OUT)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,views_slow)
+
+$(FLOW_OUT)/views/suhail_mmu_fast.lib: $(FLOW_OUT)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,views_fast)
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -121,6 +132,7 @@ grt: $(FLOW_OUT)/grt.odb
 route: $(FLOW_OUT)/route.odb
 finish: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
+views: $(FLOW_OUT)/views/suhail_mmu_slow.lib $(FLOW_OUT)/views/suhail_mmu_fast.lib
 
 # CHECKS
 # These judge the saved databases as they stand and rebuild nothing; a missing database fails them.
