@@ -497,14 +497,14 @@ Scan
 
 Full scan with muxed scan flops. A chain never crosses a copy boundary or a
 clock domain, and no chain ends on a synchronizer's first stage. The netlist
-holds 1,780 flops per copy (28 of them on ``pclk``) and 288 refill flops, in
+holds 1,860 flops per copy (55 of them on ``pclk``) and 288 refill flops, in
 17 chains:
 
 ================================ ======== ================= =============
 chains                           count    flops per chain   domain
 ================================ ======== ================= =============
-copy core logic                  3 x 4    about 438         ``clk``
-copy bridge                      3 x 1    28                ``pclk``
+copy core logic                  3 x 4    451 or 452        ``clk``
+copy bridge                      3 x 1    55                ``pclk``
 refill pipeline                  2        144               ``clk``
 ================================ ======== ================= =============
 
@@ -522,24 +522,23 @@ Sizes
 
 The core is a 3:2 rectangle at 46% starting utilization (cells at their scan
 size, taps and macros over the core), recomputed from every synthesis. The
-right-hand column is derived from the current netlist and is an estimate until
-it is placed.
+right-hand column is the floorplan of the frozen RTL (commit cb6fb20).
 
 =================================== ===================== =====================
-item                                run 001 (placed)      current netlist
-                                                          (estimate)
+item                                run 001 (placed)      frozen RTL
 =================================== ===================== =====================
 macro (LEF)                         683.1 x 416.54 um     same
 six macros                          1.707 mm2             same
-standard cells after synthesis      65,071, 0.581 mm2     46,665, 0.437 mm2
-cells at scan size                  0.619 mm2             0.472 mm2
+standard cells after synthesis      65,071, 0.581 mm2     40,852, 0.402 mm2
+cells at scan size                  0.619 mm2             0.439 mm2
 well taps                           1.6% of row area      same
-core                                2,787.6 x 1,857.8 um  about 2,697 x 1,798 um
-die (core inset 12.4 and 13.6 um)   2,812.4 x 1,885.0 um  about 2,722 x 1,825 um
+core                                2,787.6 x 1,857.8 um  2,676.3 x 1,784.3 um
+die (core inset 12.4 and 13.6 um)   2,812.4 x 1,885.0 um  2,701.1 x 1,811.5 um
 =================================== ===================== =====================
 
 The core area is (cells + macros x (1 - tap density)) / (0.46 - tap density),
-which gives 2.151 / 0.4436 = 4.85 mm2 for the current netlist.
+which gives 2.118 / 0.4436 = 4.775 mm2 for the frozen RTL, 46.01% at the
+floorplan.
 
 Regions
 ~~~~~~~
@@ -567,7 +566,11 @@ core's west edge.
   stripe up to a 45 um band along its north macro's south face, and one across
   copy 2's stripe down to its south macro. The necks carry its macro nets, and
   the stripes of copies 0 and 2 narrow under those macros and beside the necks
-  by a 30 um channel.
+  by a 30 um channel. The placer spreads copies 0 and 2 over the box beyond
+  the neck as well as their main stripe, since a copy confined to its main
+  stripe uses only about 1.85 mm of each cut (run 009).
+- The roots of ``rst_n``, ``presetn``, ``scan_en`` and ``test_mode``, one for
+  each copy, sit beside their pins, so that the pin nets stay short.
 - The refill corridor is the gap between the west pair and the east macro of
   each row, 1,954 - 1,486 = 468 um. ``refill_in`` enters the north gap, where
   its first stage sits within 60 um of the pins. The second stage sits in the

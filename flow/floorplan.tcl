@@ -230,7 +230,7 @@ source flow/scan_swap.tcl
 # CONTROL INPUTS
 # The resets and test mode split at their pins like scan_en and the clocks.
 foreach port {rst_n presetn test_mode} {
-  split_port $port $scan_enable_buffer {u_copy0 u_copy1 u_copy2}
+  split_port $port $scan_enable_buffer {copy0 copy1 copy2}
 }
 
 # TOP-LEVEL LOGIC

@@ -51,15 +51,30 @@ proc split_fences {} {
     set logic_box {}
     set logic_area 0
     set macro_boxes {}
+    set other_boxes {}
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
       set holds {}
       foreach macro $macros { if {[overlaps $box $macro]} { lappend holds $macro } }
       if {[llength $holds]} {
         lappend macro_boxes $box $holds
-      } elseif {double($x1 - $x0) * ($y1 - $y0) > $logic_area} {
-        set logic_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-        set logic_box $box
+      } else {
+        lappend other_boxes $box
+        if {double($x1 - $x0) * ($y1 - $y0) > $logic_area} {
+          set logic_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+          set logic_box $box
+        }
+      }
+    }
+
+    # A box that lies within the largest box's height, beyond another copy's neck, widens the rectangle, so that
+    # the copy spreads over its whole stripe. Legalization then moves the few cells placed in the neck.
+    lassign $logic_box lx0 ly0 lx1 ly1
+    foreach box $other_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 >= $ly0 && $y1 <= $ly1} {
+        set logic_box [list [expr {min($lx0, $x0)}] $ly0 [expr {max($lx1, $x1)}] $ly1]
+        lassign $logic_box lx0 ly0 lx1 ly1
       }
     }
 
@@ -182,16 +197,16 @@ proc assign_new_cells {} {
 
 # CONTROL INPUT ROOTS
 # A control input splits at its pin into one root buffer for each owner of its loads, and the pin net keeps only
-# the roots. A root of a copy joins that copy's group, so a transient on any buffer below the pin reaches one
-# copy. Every owner named gets a root, also one with no loads yet, for scan flops that are connected later.
+# the roots, so a transient on any buffer below the pin reaches one copy. The roots are top-level cells, placed
+# beside the pin after global placement so that the pin net stays short. Every owner named gets a root, also
+# one with no loads yet, for scan flops that are connected later.
 proc port_owner {inst} {
-  if {[regexp {^(u_copy[012])/} [$inst getName] -> owner]} { return $owner }
+  if {[regexp {^u_(copy[012])/} [$inst getName] -> owner]} { return $owner }
   return top
 }
 
 proc split_net {port owner} {
-  set prefix [expr {$owner eq "top" ? "" : "$owner/"}]
-  set net [[ord::get_db_block] findNet "${prefix}${port}_tree"]
+  set net [[ord::get_db_block] findNet "${port}_$owner"]
   if {$net eq "NULL"} { utl::error FLW 60 "no root net of $port for $owner" }
   return $net
 }
@@ -208,21 +223,34 @@ proc split_port {port master_name owners} {
     dict lappend loads $owner $iterm
   }
   foreach owner [dict keys $loads] {
-    set prefix [expr {$owner eq "top" ? "" : "$owner/"}]
-    set root [odb::dbInst_create $block $master "${prefix}${port}_root"]
-    set net [odb::dbNet_create $block "${prefix}${port}_tree"]
+    set root [odb::dbInst_create $block $master "${port}_root_$owner"]
+    set net [odb::dbNet_create $block "${port}_$owner"]
     foreach iterm [dict get $loads $owner] {
       $iterm disconnect
       $iterm connect $net
     }
     [$root findITerm A] connect $port_net
     [$root findITerm X] connect $net
-    if {$owner eq "top"} {
-      mark_top_level $root
-    } else {
-      [$block findGroup [string map {u_ ""} $owner]] addInst $root
-    }
+    mark_top_level $root
     utl::info FLW 61 "$port root for $owner: [llength [dict get $loads $owner]] loads"
   }
   $port_net setDoNotTouch 1
+}
+
+proc place_roots {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set from_top [expr {[$pin yMin] >= [$core yMax]}]
+  set index 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set depth [expr {round((10.0 + 6.0 * $index) * $dbu)}]
+    set y [expr {$from_top ? [$core yMax] - $depth : [$core yMin] + $depth}]
+    [$iterm getInst] setLocation [expr {$x - round(5.0 * $dbu)}] $y
+    [$iterm getInst] setPlacementStatus PLACED
+    incr index
+  }
 }

@@ -20,6 +20,14 @@ restore_fences
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CONTROL ROOTS
+foreach port {rst_n presetn scan_en test_mode} {
+  place_roots $port
+}
+# Sign-off holds scan_en and test_mode by case analysis and times shift at 40 ns, so their setup paths are left
+# out of repair here, as after the clock tree. Their hold paths stay in.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -1,7 +1,7 @@
 # SCAN ENABLE ROOTS
 # Each copy and the top level get their own root on scan_en, so that no buffer tree serves two copies.
 set block [ord::get_db_block]
-split_port scan_en $scan_enable_buffer {u_copy0 u_copy1 u_copy2 top}
+split_port scan_en $scan_enable_buffer {copy0 copy1 copy2 top}
 
 # FLOP SWAP
 # The scan twin has two more pins, which dbInst swapMaster refuses, so each flop is rebuilt under its own name.
