@@ -98,7 +98,7 @@ Plan review
        side synchronizes its own copy's level. Address and write data were
        taken from the pins, and are now held in the bridge (row 35).
      - signoff crossing check, upset test of a bridge flop in idle, APB reset
-       runs (passed: upset test ``upset_bridge``, bench run ``apb_reset``, signoff crossings on the clock-tree database of run 008)
+       runs (passed: upset test ``upset_bridge``, bench run ``apb_reset``, signoff crossings on the final database of run 009)
    * - 9
      - The units held 1,000 to 1,250 voted bits a copy against a ceiling of
        1,000, and the cut capacity ignored the straps and the route adjustment.
@@ -106,7 +106,7 @@ Plan review
      - Plan 1,100 and ceiling 1,250, cuts recounted. The specification's
        estimate is now about 1,570 at 8 walk-cache entries and stays open.
      - voted-bit count at every synthesis, congestion at the cuts in the first
-       global route (open: 1,402 voted bits a copy with four walk-cache entries; about 5,400 to 5,900 nets per cut in runs 007 and 008, see row 28)
+       global route (open: 1,400 voted bits a copy with four walk-cache entries; about 5,200 to 5,900 nets per cut in runs 007 to 009, see row 28)
    * - 10
      - At ss the vote path kept about 1.3 ns, not 2.3. A gate opened by a
        disagreement among next values was about 1.5 ns short.
@@ -114,15 +114,15 @@ Plan review
      - Next-state logic is budgeted at 5.0 ns. A gate opens on its enable or
        on a disagreement among the copies' current values.
      - placed timing at ss, upset test of a gated register corrected on the
-       next edge (upset test ``upset_gated`` passed; placed timing -0.425 ns in run 008, within the 5% set for placement; timing after the clock tree open)
+       next edge (upset test ``upset_gated`` passed; placed timing -0.425 ns in runs 008 and 009, within the 5% set for placement, and -0.842 ns on the frozen RTL in run 010, the miss-port inputs into the voters' chunk flags; timing after the clock tree open)
    * - 11
      - The corridor and middle band were misstated for the macro's real size,
        and the chains added up to 15.
      - minor
      - Figures recomputed, 17 chains with a ``pclk`` chain per copy.
      - floorplan check, scan shift simulation through every chain (floorplan
-       check passed with 17 chains in run 008; scan shift simulation passed on
-       the clock-tree netlist of run 008, not yet on a final netlist)
+       check passed with 17 chains in runs 008 to 010; scan shift simulation
+       passed on the final netlist of run 009)
    * - 12
      - The SRAM address and mask pins allow 0.04 ns of transition, which no
        cell meets at ss, so repair stops. The SRAM read row left out skew and
@@ -304,8 +304,11 @@ figures. They get the same review before the RTL is frozen.
        copies crowd into a column about 1 mm wide under the west macro pair.
      - serious
      - The placer's target density is 40%, which spreads each copy over its
-       stripe. The column remains the densest part of the route.
-     - global route of each placement (open, run 007)
+       stripe, and copies 0 and 2 are now also placed beyond copy 1's neck,
+       which they had left empty. The column remains the densest part of the
+       route.
+     - global route of each placement (open: overflow down by a third in run
+       010)
 
 Second plan review
 ------------------

@@ -10,80 +10,86 @@ with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
 ![Placed layout](doc/placed.png)
 
-The picture is the placed design of run 008: copy 0 (blue), copy 1 (green)
-and copy 2 (red) spread over their stripes and macro bands, top-level cells
-(orange) in the corridors and edge strips.
+The picture is the placed design of run 010, the frozen RTL: copy 0 (blue),
+copy 1 (green) and copy 2 (red) over their stripes and macro bands, top-level
+cells (orange) in the corridors and edge strips.
+
+## RTL freeze
+
+The RTL is frozen at commit cb6fb20. Its floorplan has a core of 2,676.3 x
+1,784.3 um (1.4999) inside a die of 2,701.1 x 1,811.5 um, at 46.01% starting
+utilization (cells at their scan size, taps and the six macros over the
+core). Later RTL changes need a reason from a report, a review row or a
+failing test. Routability is to be reached by the floorplan (review row 28).
 
 ## Targets
 
 Figures name the run that gave them (runs/index.rst). Nothing is signed off.
-The first full pass (run 008) reached detailed routing, which the
-overflowing global route leaves with 581,789 violations after its initial
-iteration, so GDS and the full sign-off run in every mode have not been made
-yet.
+Run 009 took the RTL of commit e58c3b6 through every stage to GDS and the
+full sign-off run in every mode, on a detailed route that the overflowing
+global route left with 566,145 violations; its verdict was `SIGNOFF FAIL`
+with 22 checks passed (runs/first-gds.rst). Run 010 placed the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C with OCV | 12.0 ns, setup slack >= 0 | -0.425 ns placed with ideal clocks; -2.31 ns after the clock tree, -1.13 ns on functional paths | 008 |
-| hold at ff | slack >= 0 | +0.03 ns after the clock tree, flow's estimate | 008 |
-| APB clock, scan shift | 20.0 ns, 40.0 ns | constrained, not yet timed by sign-off; scan shift simulation passes through all 17 chains of the clock-tree netlist | 008 |
+| core clock at ss 1.60 V 100 C with OCV | 12.0 ns, setup slack >= 0 | -0.842 ns placed (frozen RTL); -0.819 ns after the clock tree; -8.31 ns at sign-off on the shorted route | 010, 009 |
+| hold at ff | slack >= 0 | -0.237 ns at sign-off on the shorted route (35 endpoints), +0.030 ns in the flow after the tree | 009 |
+| APB clock, scan shift | 20.0 ns, 40.0 ns | sign-off in shift mode fails at -13.1 ns on the APB address into the core-side capture, a path that the frozen RTL no longer has; scan shift simulation passes through all 17 chains of the final netlist | 009 |
 | lookups per 1,000 cycles | >= 990 | 999 | bench, workload |
 | hit latency | <= 5 cycles | 4 | bench, latency |
-| outline | 3:2 at 46% starting utilization | 2675.8 x 1784.3 um core (1.4996), 46.00% at floorplan; sized from each netlist until RTL freeze | 008 |
-| copy separation | no flop within 25 um of another copy's | 40.8 um nearest, every cell in its copy's region, no shared cell (own checks after the clock tree) | 008 |
-| layers | signals li1 to met4, grid met4 and met5 | global route overflows: 153,620 on met1 to met4 | 008 |
-| static IR drop | 3% per rail | not run | |
-| max transition on core nets | 1.5 ns | placement estimate within 1.5 ns except 30 outputs of constant voters, buffered at their pins since | 008 |
-| hold buffers | under 6% of cell area | 1.33% after the clock tree (927 buffers) | 008 |
-| clock skew between copies | balanced branches (own check at 0.25 ns) | clk 2.85 ns between the earliest and latest flops of different copies, pclk 0.18 ns | 008 |
-| instances as placed | about 35,000 | 46,665 cells after synthesis, about 59,000 placed with scan, repair and SRAM buffers; walk cache at its lower bound of 4 entries | 008 |
-| voted bits per copy | plan 1,100, ceiling 1,250 | 1,402 | synthesis |
+| outline | 3:2 at 46% starting utilization | 2,676.3 x 1,784.3 um core (1.4999), 46.01% at floorplan | 010 |
+| copy separation | no flop within 25 um of another copy's | 32.6 um nearest, every cell in its copy's region, no shared cell, no shared buffer on resets or test controls (own checks on the placement) | 010 |
+| layers | signals li1 to met4, grid met4 and met5 | global route overflows: 100,594 on the frozen RTL before the tree (154,090 in run 009) | 010, 009 |
+| DRC and LVS | clean | 59,185 DRC violations and 660 shorts at sign-off on the shorted route | 009 |
+| static IR drop | 3% per rail | 0.05% (0.95 mV) at sign-off, 172 mW | 009 |
+| max transition on core nets | 1.5 ns | 2,708 pins over at sign-off on the shorted route, up to 10.4 ns | 009 |
+| hold buffers | under 6% of cell area | 1.32% (own check on the final database) | 009 |
+| clock skew between copies | balanced branches (own check at 0.25 ns) | clk 2.85 ns between flops of different copies, pclk 0.18 ns; sign-off port skew 1.69 ns against 0.5 | 009 |
+| instances as placed | about 35,000 | 40,852 cells after synthesis of the frozen RTL, about 59,000 placed with scan, repair and SRAM buffers | 010 |
+| voted bits per copy | plan 1,100, ceiling 1,250 | 1,400 | synthesis of cb6fb20 |
 
 ## Status
 
 Closed:
 
-- Specification, interface and design-review table (doc/).
+- Specification, interface and design-review table (doc/), with a second
+  plan review (rows 30 to 35): translations private to a port, the APB
+  transfer held in each bridge through an APB reset, and resets and test
+  controls split per copy at their pins.
 - Protocol models of the pending-miss queue and of the lookup pipeline
   (`make model`, outside CI): seven checked runs pass, sixteen deliberately
-  broken rules each fail.
-- Full RTL of the three copies and the top.
-- Testbench and reference model: all twelve runs pass; 29 of 30 mutants and
-  16 of 20 control mutants are caught; line coverage 94.2% and branch
-  coverage 90.7% (CI).
+  broken rules each fail. They were not run again after the port became part
+  of the match.
+- Full RTL of the three copies and the top, frozen at cb6fb20.
+- Testbench and reference model: all twelve runs pass; 28 of 30 mutants and
+  17 of 20 control mutants are caught; line coverage 94.3% and branch
+  coverage 90.5% (CI).
 - Upset-injection tests (`make upset`): one copy's state flop, a clock-gated
-  word, one copy's SRAM word and an APB bridge flop, each corrected and
-  counted once.
-- Flow through placement on the designed floorplan, with scan chains
-  stitched by location (17 chains) and its floorplan check. Placed timing at
-  ss is -0.425 ns (run 008), within the 5% of the period set for placement.
+  word, one copy's SRAM word, an APB bridge flop and a held APB write-data
+  bit, each corrected and counted once.
+- Flow through every stage to GDS and the hand-off views (`make views`: SPEF,
+  Liberty for each corner, LEF), with scan chains stitched by location (17
+  chains), clock branches and control-input roots per copy at the pins.
 - Own checks (`make checks`, `make scan-shift`, `make reset-sim`), each seen
-  to fail on a bad input (runs/own-checks.rst). The scan shift simulation
-  (17 chains) and the four-state reset simulation pass on the netlist after
-  the clock tree of run 008.
-- Sign-off logic checks on the database after the clock tree (run 008):
-  size, structure, crossings, equivalence, RTL match and gate-level
-  simulation from random starts all pass, as do placement and macros.
+  to fail on a bad input (runs/own-checks.rst).
 
 Open:
 
-- Routability. Global routing overflows (153,620 in run 008). About 5,900
-  nets cross each 2.6 mm cut between the copy stripes against about 6,000
-  derated tracks, and they crowd into a column under the west macro pair
-  (run 007, review rows 28 and 29). Fewer nets between copies are needed,
-  by fewer voted bits or a different floorplan.
-- Clock tree. Branches per copy at the pins, balanced by the tree builder,
-  but flop arrivals within a copy still spread over about 2 ns, and the
+- Routability. Global routing overflows (100,594 on the frozen RTL, run
+  010). About 5,200 to 5,400 nets cross each cut between the copy stripes
+  against about 6,000 derated tracks. Review row 28 gives the next floorplan
+  to try: six stripes of half height with the halves of each copy voted
+  between neighbours. It needs its own review first.
+- Sign-off. Run 009's detailed route is shorted, so drc, lvs, routing,
+  antenna, slack, electrical and clocks fail there; signoff/pending lists
+  each with its figure. No `SIGNOFF PASS`.
+- Clock tree. Flop arrivals within a copy spread over about 2 ns, and the
   clock gates sit about 4 ns ahead of their flops.
-- Size and voted-bit count above the plan (see the table). The walk cache is
-  at the lower bound of its accepted range, and the function is not cut
-  further.
-- Detailed routing, GDS and the full sign-off run in every mode. The flow
-  has every stage to GDS, but run 008's initial detailed route left 581,789
-  violations (nearly all shorts), and its next iteration was still running.
-- No RTL freeze yet: routability may need fewer voted bits.
-- Items that fail or are known to fail stand in signoff/pending with their
-  figures.
+- Size and voted-bit count above the plan (see the table).
+- Surviving mutants: two in the counted voters' chunk flags (only upset tests
+  reach them), and three control mutants that a single copy's vote hides
+  (copy 2's APB reset output, and the register file's capture condition,
+  whose inputs the bridge now holds stable).
 
 ## Building and testing
 
@@ -104,7 +110,8 @@ on a clean clone at commit bf1ae9a, about 20 of them in placement.
 | `make checks` | own checks: copy separation, regions, shared logic, outline, hold buffers, clock skew, voted bits |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist |
 | `make reset-sim` | four-state reset simulation of the final netlist in Icarus |
-| `make signoff` | the flow to GDS, the full sign-off run and the own checks |
+| `make views` | SPEF, Liberty (slow and fast, each in a session of its own) and LEF of the final database |
+| `make signoff` | the flow to GDS, the full sign-off run, the own checks and the views |
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and
@@ -127,5 +134,7 @@ Debian's packages for the models. Only `SIGNOFF PASS` counts as signed off.
 | doc/ | specification, interface, design review |
 | runs/ | run table and records |
 
-Figures in this file come from run 008 (the RTL of commit e58c3b6, the flow up to
-commit bf1ae9a) and the continuous-integration run at bf1ae9a.
+Figures in this file come from run 009 (the RTL of commit e58c3b6 with the
+flow of commit ad0a579 and the fixes 5b9ec1d and e87fc33), run 010 (the
+frozen RTL of cb6fb20 with the flow of 9353ed3) and the function checks of
+the continuous-integration run at 9353ed3.
