@@ -370,10 +370,12 @@ closed by the specification, and rows 33 to 35 changed the design.
        resets or loads all three copies at once, and the vote cannot correct
        it.
      - serious
-     - Each splits at its pin into one root buffer for each copy, in that
-       copy's region, and the pin net is kept from buffering. ``clk`` and
-       ``pclk`` split into branches at the clock tree. The shared-logic check
-       rejects any top-level cell on these nets that feeds two copies.
+     - Each splits at its pin into one root buffer for each copy, placed
+       beside the pin so that the pin net stays short, and the pin net is kept
+       from buffering. Every buffer below a root serves that root's copy only.
+       ``clk`` and ``pclk`` split into branches at the clock tree. The
+       shared-logic check rejects any top-level cell on these nets that feeds
+       two copies.
      - own shared-logic check (failed on the first full pass's placement,
        passed on the split placement)
    * - 35

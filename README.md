@@ -45,7 +45,7 @@ with 22 checks passed (runs/first-gds.rst). Run 010 placed the frozen RTL.
 | max transition on core nets | 1.5 ns | 2,708 pins over at sign-off on the shorted route, up to 10.4 ns | 009 |
 | hold buffers | under 6% of cell area | 1.32% (own check on the final database) | 009 |
 | clock skew between copies | balanced branches (own check at 0.25 ns) | clk 2.85 ns between flops of different copies, pclk 0.18 ns; sign-off port skew 1.69 ns against 0.5 | 009 |
-| instances as placed | about 35,000 | 40,852 cells after synthesis of the frozen RTL, about 59,000 placed with scan, repair and SRAM buffers | 010 |
+| instances as placed | about 35,000 | 40,852 cells after synthesis of the frozen RTL; 56,034 placed cells at sign-off, with scan, repair, clock and SRAM buffers | synthesis of cb6fb20, 009 |
 | voted bits per copy | plan 1,100, ceiling 1,250 | 1,400 | synthesis of cb6fb20 |
 
 ## Status
