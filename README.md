@@ -96,8 +96,9 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 function checks on the RTL (lock, design, bench, coverage, mutants), the
 upset tests, the flow through placement with the floorplan check, and the
-early sign-off run on the placed database. It took 43 minutes on 8 threads
-on a clean clone at commit bf1ae9a, about 20 of them in placement.
+early sign-off run on the placed database. It took 46 minutes on 8 threads
+on a clean clone at commit 9353ed3, 32 of them in placement, while other
+runs shared the machine, and gave the same placed figures as run 010.
 
 | target | what it does |
 |---|---|
