@@ -47,3 +47,18 @@ stripe. The floorplan check (979 items), the shared-logic, region and
 separation checks (32.6 um nearest) pass on this placement. The antenna
 repair of this global route was not waited for, so its cut counts are not
 given.
+
+The clock tree was then built on this placement with the same flow (6
+threads, 2,342 s). In the flow's own view it left::
+
+    worst slack max -1.433
+    tns max -90.160
+    worst slack min 0.060
+
+with 580 hold buffers. The worst paths are port inputs into the voters
+(``miss2_resp_ready`` into copy 1's response register) and the walker's AXI
+address register of copy 0 into the arbiters' chunk flags of copies 1 and 2.
+The clock gates sit 4.77 ns ahead of the flops (setup skew at the lookup's
+gate, source latency 7.10 ns, gate 2.57 ns), as in run 009. How much of the
+slack comes from the tree's spread and how much from the longer port wires
+was not separated.
