@@ -307,8 +307,8 @@ figures. They get the same review before the RTL is frozen.
        stripe, and copies 0 and 2 are now also placed beyond copy 1's neck,
        which they had left empty. The column remains the densest part of the
        route.
-     - global route of each placement (open: overflow down by a third in run
-       010)
+     - global route of each placement (open: overflow down by a quarter
+       after the tree in run 010)
 
 Second plan review
 ------------------

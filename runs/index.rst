@@ -6,8 +6,8 @@ OCV and 0.36 ns setup uncertainty, ideal clocks before the clock tree. Area is
 standard-cell area without macros, taps or fill: the synthesized netlist's
 for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
-tree, with propagated clocks, and run 009's is sign-off's on its final
-database. The DRC column counts the detailed router's own violations.
+tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
+its final database. The DRC column counts the detailed router's own violations.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
 run stage        source                       WNS (ns) TNS (ns) hold  overflow DRC     area (mm2) record
@@ -21,5 +21,5 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 007 global route b4b0f91, 40% density         -4.81    -1,245   +0.10 128,766  --      0.696      spread-placement.rst
 008 detail route e58c3b6 RTL, full flow       -2.31    -67      +0.03 153,620  581,789 0.701      first-full-pass.rst
 009 sign-off     e58c3b6 RTL, flow ad0a579    -8.31    -2,930   -0.24 154,090  566,145 0.701      first-gds.rst
-010 global route cb6fb20 RTL, flow 9353ed3    -0.842   -6.7     +0.10 100,594  --      0.711      wider-stripes.rst
+010 global route cb6fb20 RTL, flow 9353ed3    -1.43    -90      +0.06 116,743  --      0.711      wider-stripes.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

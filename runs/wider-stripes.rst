@@ -62,3 +62,15 @@ The clock gates sit 4.77 ns ahead of the flops (setup skew at the lookup's
 gate, source latency 7.10 ns, gate 2.57 ns), as in run 009. How much of the
 slack comes from the tree's spread and how much from the longer port wires
 was not separated.
+
+Global routing after the tree (6 threads) overflowed by 116,743, against
+154,090 after run 009's tree, a quarter less::
+
+    met1            500030        366331           73.26%            11 /  2 / 17981
+    met2            510432        463234           90.75%             2 / 17 / 69866
+    met3            557713        363543           65.18%             7 /  2 / 13033
+    met4            353399        241078           68.22%             1 /  7 / 15863
+    Total          1921574       1434186           74.64%            21 / 28 / 116743
+
+Its antenna repair was still running at the end of the session, so no cut
+counts or timing on global-route parasitics are given for it.

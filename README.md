@@ -32,14 +32,14 @@ with 22 checks passed (runs/first-gds.rst). Run 010 placed the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C with OCV | 12.0 ns, setup slack >= 0 | -0.842 ns placed (frozen RTL); -0.819 ns after the clock tree; -8.31 ns at sign-off on the shorted route | 010, 009 |
+| core clock at ss 1.60 V 100 C with OCV | 12.0 ns, setup slack >= 0 | frozen RTL: -0.842 ns placed, -1.433 ns after the clock tree (run 010); run 009: -8.31 ns at sign-off on the shorted route | 010, 009 |
 | hold at ff | slack >= 0 | -0.237 ns at sign-off on the shorted route (35 endpoints), +0.030 ns in the flow after the tree | 009 |
 | APB clock, scan shift | 20.0 ns, 40.0 ns | sign-off in shift mode fails at -13.1 ns on the APB address into the core-side capture, a path that the frozen RTL no longer has; scan shift simulation passes through all 17 chains of the final netlist | 009 |
 | lookups per 1,000 cycles | >= 990 | 999 | bench, workload |
 | hit latency | <= 5 cycles | 4 | bench, latency |
 | outline | 3:2 at 46% starting utilization | 2,676.3 x 1,784.3 um core (1.4999), 46.01% at floorplan | 010 |
 | copy separation | no flop within 25 um of another copy's | 32.6 um nearest, every cell in its copy's region, no shared cell, no shared buffer on resets or test controls (own checks on the placement) | 010 |
-| layers | signals li1 to met4, grid met4 and met5 | global route overflows: 100,594 on the frozen RTL before the tree (154,090 in run 009) | 010, 009 |
+| layers | signals li1 to met4, grid met4 and met5 | global route overflows: 116,743 on the frozen RTL after the tree (154,090 in run 009) | 010, 009 |
 | DRC and LVS | clean | 59,185 DRC violations and 660 shorts at sign-off on the shorted route | 009 |
 | static IR drop | 3% per rail | 0.05% (0.95 mV) at sign-off, 172 mW | 009 |
 | max transition on core nets | 1.5 ns | 2,708 pins over at sign-off on the shorted route, up to 10.4 ns | 009 |
@@ -75,8 +75,8 @@ Closed:
 
 Open:
 
-- Routability. Global routing overflows (100,594 on the frozen RTL, run
-  010). About 5,200 to 5,400 nets cross each cut between the copy stripes
+- Routability. Global routing overflows (116,743 on the frozen RTL after
+  the tree, run 010). About 5,200 to 5,400 nets cross each cut between the copy stripes
   against about 6,000 derated tracks. Review row 28 gives the next floorplan
   to try: six stripes of half height with the halves of each copy voted
   between neighbours. It needs its own review first.
