@@ -10,6 +10,14 @@ buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -pre_placement
 assign_new_cells
 
+# OUTPUT CELLS
+# Each output's buffer and voter stand beside its pin through global placement, held fixed there. Left free,
+# these top-level cells have only the channels between the fences; after the timing reweighting the top-level
+# region stopped converging (overflow 0.2 to 0.7 from iteration 290 to 2,143) and its wire length doubled, which
+# left 17% more wire after legalization than the same design with that region converged.
+set output_cells [place_output_cells]
+foreach inst $output_cells { $inst setPlacementStatus FIRM }
+
 # GLOBAL PLACEMENT
 split_fences
 # Timing weights come from virtual repair only, since a buffer kept inside gpl would join no fence. One
@@ -18,6 +26,7 @@ split_fences
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_driven_overflow -keep_resize_below_overflow 0 \
   -density $place_density -pad_left 1 -pad_right 1
 restore_fences
+foreach inst $output_cells { $inst setPlacementStatus PLACED }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -50,7 +59,6 @@ foreach port $root_ports {
   place_roots $port
 }
 utl::info FLW 15 "roots placed beside [llength $root_ports] pins"
-place_output_cells
 # Sign-off holds scan_en and test_mode by case analysis and times shift at 40 ns, so their setup paths are left
 # out of repair here, as after the clock tree. Their hold paths stay in.
 set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -334,6 +334,7 @@ proc split_ports {} {
 # pin's edge and no top-level cell drifts across a stripe cut.
 proc place_output_cells {} {
   set block [ord::get_db_block]
+  set placed {}
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
@@ -361,6 +362,7 @@ proc place_output_cells {} {
       }
       $driver setLocation {*}$location
       $driver setPlacementStatus PLACED
+      lappend placed $driver
       incr moved
       set input ""
       foreach iterm [$driver getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] } }
@@ -370,4 +372,5 @@ proc place_output_cells {} {
     }
   }
   utl::info FLW 17 "$moved output buffers and voters placed beside their pins"
+  return $placed
 }
