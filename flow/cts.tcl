@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/settings/cts.tcl
 source flow/groups.tcl
 source flow/space_ties.tcl
+source flow/balance_clock.tcl
 open_stage $out/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -134,6 +135,13 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 58 "$twins twins of clock buffers that served two copies"
+detailed_placement -max_displacement {1500 300}
+
+# LATENCY BALANCE
+# Delay cells bring each copy's branch and each clock gate's flops to the latest branch's mean arrival (run 023:
+# gated flops 0.5 to 0.7 ns ahead of the free-running ones, copy 1 0.26 ns ahead; on its database the flops'
+# arrivals then spread over 0.68 ns instead of 1.25).
+balance_clock_latency clk $clock_delay_cell $clock_delay_rounds
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 

@@ -82,7 +82,7 @@ $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.hash $(FLOW_OUT)/gpl.odb
 	IMAGE_BOXES=$(FLOW_OUT)/placed_boxes.txt IMAGE_PNG=$(FLOW_OUT)/placed.png klayout -zz -r flow/image.py || { rm -f $@; exit 1; }
 
 $(FLOW_OUT)/cts.hash: $(FLOW_OUT)/place.odb FORCE
-	$(call hash_inputs,cts,$(FLOW_OUT)/place.odb $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/groups.tcl flow/space_ties.tcl)
+	$(call hash_inputs,cts,$(FLOW_OUT)/place.odb $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/groups.tcl flow/space_ties.tcl flow/balance_clock.tcl)
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.hash $(FLOW_OUT)/place.odb
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)

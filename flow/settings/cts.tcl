@@ -4,6 +4,8 @@ set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_depth 20.0         ;# first branch buffer below the clock pin
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2   ;# about 0.2 ns at the slow corner ahead of one pin, the step of the latency balance
+set clock_delay_rounds 4
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.0
