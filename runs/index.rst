@@ -37,7 +37,9 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 020 global route run 016, met4 at 108.56 um   --       --       --    24,232   --      0.710      closure-experiments.rst
 021 placement    27b20ae, release run stopped -18.81   -11,907  +0.02 not run  --      0.775      fence-legalization.rst
 022 global route run 020, antenna diodes      --       --       --    --       --      --         closure-experiments.rst
-023 global route 0f20929 clean clone         -1.37    -24      +0.06 72,728   --      0.711      frozen-rtl-route.rst
-024 detail route run 020 (df96f67 RTL)       -1.42    -76      +0.04 24,232   87,180  0.710      frozen-rtl-route.rst
-025 flight ECO   run 024                     -6.87    -3,722   -0.94 --       93,105  --         frozen-rtl-route.rst
+023 global route 0f20929 clean clone          -1.37    -24      +0.06 72,728   --      0.711      frozen-rtl-route.rst
+024 detail route run 020 (df96f67 RTL)        -1.42    -76      +0.04 24,232   87,180  0.710      frozen-rtl-route.rst
+025 flight ECO   run 024                      -6.87    -3,722   -0.94 --       93,105  --         frozen-rtl-route.rst
+026 global place run 023's floorplan, fe3dfa1 --       --       --    not run  --      --         convergence-and-balance.rst
+027 clock tree   run 023's placement, 341179c -1.42    -48      +0.06 not run  --      0.713      convergence-and-balance.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
