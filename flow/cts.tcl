@@ -93,6 +93,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 assign_new_cells
 
+# CLOCK PORT BUFFERS
+# The builder's root buffer stands at the centre of the branch buffers, so the clock port drove a long net
+# itself: 0.22 pF, 1.24 ns and a 1.65 ns slew at the slow corner from the SDC's driving cell (run 027). A root
+# buffer beside each clock pin now drives that net. It feeds the builder's root alone, the clock's single
+# point of entry as the pin is.
+set inset [expr {round(8.0 * $dbu)}]
+set port_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach clock {clk pclk} {
+  set bterm [$block findBTerm $clock]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set buffer [odb::dbInst_create $block $port_master ${clock}_port_buffer]
+  set net [odb::dbNet_create $block ${clock}_port]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  mark_top_level $buffer
+}
+
 # SHARED TRUNK BUFFERS
 # The builder's tree from the pin to the branch buffers can give one buffer the branches of two copies, a
 # single point of failure for both (the own check shared_logic, run 023). Such a buffer gets a twin for each
