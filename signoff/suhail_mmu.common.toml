@@ -10,8 +10,8 @@ reason = "the SRAM's Liberty allows 0.04 ns of transition on its address and mas
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_copy0.u_regblock.req", "u_copy1.u_regblock.req", "u_copy2.u_regblock.req", "u_copy0.u_regblock.ack", "u_copy1.u_regblock.ack", "u_copy2.u_regblock.ack", "u_copy0.u_regblock.ready", "u_copy1.u_regblock.ready", "u_copy2.u_regblock.ready"]
-reason = "the APB bridge's request level, the core side's acknowledge level and the core-ready status are four-phase handshake levels, each synchronized in two flops inside its own copy"
+from = ["u_copy0.u_regblock.req", "u_copy1.u_regblock.req", "u_copy2.u_regblock.req", "u_copy0.u_regblock.ack", "u_copy1.u_regblock.ack", "u_copy2.u_regblock.ack", "u_copy0.core_ready", "u_copy1.core_ready", "u_copy2.core_ready"]
+reason = "the APB bridge's request level and the core side's acknowledge level are four-phase handshake levels, and core_ready is the initialization's done flag, set once and cleared only by reset; each is synchronized in two flops inside its own copy"
 
 [[crossing]]
 scheme = "qualified"
