@@ -1,0 +1,95 @@
+Run 028: make signoff from a clean clone of the frozen RTL
+==========================================================
+
+A clean clone of commit 341179c (the frozen RTL of commit 9734ad4, output
+cells held at their pins through global placement, the clock latency
+balance) ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` with its build
+folder empty. Nothing was pulled into the clone while it ran.
+
+Stages
+------
+
+========================= ======== ==============================================
+stage                     time (s) result
+========================= ======== ==============================================
+synthesis                 73
+floorplan                 11
+global placement          602      6.375 m of wire after legalization
+placement and repair      782      -0.372 ns (TNS -5.6), hold +0.019 ns, 6.53 m
+clock tree and repair     1,760    97 delay cells of the balance; -1.127 ns
+                                   (TNS -30.7), hold +0.061 ns, 203 hold buffers
+global route and antennas 1,140    overflow 21,525; 2,202 antenna violations
+                                   left by the jumpers
+detailed route            1,307    the initial iteration only: 75,681 violations
+finish                    109
+========================= ======== ==============================================
+
+Global route
+------------
+
+The overflow is 21,525 against run 023's 72,728 for the same RTL: met1
+2,616, met2 14,101, met3 2,048, met4 2,760, with 59.02% of the resources
+used (run 023: 68.90%). The hot spots have moved (``release-run-
+congestion.png``): the west end of copy 1's stripe, where the miss-port pins
+enter and every input splits into one root per copy, is overflowed over
+about 600 um; the bottom edge of the second north-west macro and the top
+edge of the second south-west macro, where their data pins are, come next.
+The flow's stripe-cut count gives 4,467 nets across the upper cut and 4,235
+across the lower.
+
+On global-route parasitics the slack is -5.695 ns (TNS -975.8) and hold
+-0.306 ns, against -1.127 ns after the tree on placement parasitics. The
+worst path ends in copy 0's walk-cache vote chunk flag and passes a
+cross-copy net of copy 2 (``xcopy[2306]``, 540 um from end to end) that the
+router took round the congestion, over about 1.8 mm of met4 guides alone:
+0.98 pF on an inv_2, 6.97 ns of slew. The flow did not repair after global
+routing; run 030 tries that.
+
+Detailed route
+--------------
+
+The router's initial iteration took 15 min 22 s on 8 threads and left
+75,681 violations: shorts on met1 22,414, met3 20,258, met2 8,691 and met4
+5,362, metal spacing 10,506, and 7,620 to be checked again. Run 024's
+initial iteration, on run 016's RTL with 24,232 overflow, left 87,180 in 29
+minutes on 6 threads. 8.49 m of wire, 551,686 vias; 1,510 nets over an
+antenna ratio after the route.
+
+Sign-off of the base
+--------------------
+
+``signoff run`` on the base's final database (the initial detailed iteration's
+route, with its shorts) gave, among others:
+
+- slack: setup -7.43 ns at ss in func and capture (1,633 of 11,115 endpoints,
+  TNS -2,277 ns), through the detoured cross-copy net above; output setup
+  -1.569 ns (36 of 370); hold -0.740 ns at ss, -0.486 ns at tt and -0.249 ns
+  at ff (4, 11 and 13 endpoints, scan inputs of copy 0's own capture);
+  recovery -0.347 ns (2 endpoints).
+- electrical: 1,478 pins over the 1.5 ns transition limit at ss (worst
+  9.26 ns) and 248 over their capacitance limit (worst 1,084 fF, the inv_2
+  above).
+- clocks: port skew 0.518 ns against 0.5 ns on one of 1,789 port registers
+  (run 009: 1.69 ns on 488); clock slew 1,334 ps against 150 ps at tt on
+  326 of 5,379 pins.
+- antenna: 1,510 nets, the worst the clock port's net (ratio 1,412 on met4
+  at the builder's root).
+- crossings: failed on three unlisted crossings. The configuration still
+  named the register block's old ready flop; the frozen RTL synchronizes the
+  initialization's done flag ``core_ready``. With the entry corrected
+  (commit 108e21a) the check passes, 12 of 12 items (``signoff run --only
+  crossings`` on this run's build).
+- lvs: 1,414 faults where a wire touches an SRAM's inner met1, and 1,407
+  shorts (run 009: 58,908 and 660).
+- mutants: 25 of 30 against 26, as before.
+
+The first fault at a macro edge, read in the GDS: at (958.64, 1407.77) um a
+top-level met1 wire of minimum width runs 232 um across the second
+north-west macro at 78 um above its bottom edge, over the macro's met1. It
+belongs to ``u_copy0/net28013``, a repeater's net from cells in the 60 um
+channel between the two north-west macros to a cell under the macro's bottom
+edge at x 1,053 um. The detailed router laid it along its global-route guide
+across the macro's obstruction. Those cells stand in the channel because
+global placement held every cell on a macro pin's net inside the box of the
+macro row, whose only free space is that channel and the strips beside and
+above the macros.
