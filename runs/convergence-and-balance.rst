@@ -1,5 +1,5 @@
 Runs 026 and 027: global placement that converges, and a balanced clock
-======================================================================
+=======================================================================
 
 Run 026: the top-level region of global placement
 -------------------------------------------------

@@ -7,8 +7,8 @@ standard-cell area without macros, taps or fill: the synthesized netlist's
 for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
-its final database. Runs 019, 023 and 024 give it after the tree in the
-flow's view, and run 025 the base's before the ECO's repair, with the flight
+its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027 and
+029 give it after the tree in the flow's view, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1).
 
@@ -42,4 +42,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 025 flight ECO   run 024                      -6.87    -3,722   -0.94 --       93,105  --         frozen-rtl-route.rst
 026 global place run 023's floorplan, fe3dfa1 --       --       --    not run  --      --         convergence-and-balance.rst
 027 clock tree   run 023's placement, 341179c -1.42    -48      +0.06 not run  --      0.713      convergence-and-balance.rst
+028 sign-off     341179c clean clone          -7.43    -2,277   -0.25 21,525   75,681  0.688      release-run.rst
+029 clock tree   run 028's placement, b9aced8 -1.03    -26      +0.06 not run  --      0.686      release-run.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

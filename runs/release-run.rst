@@ -93,3 +93,30 @@ across the macro's obstruction. Those cells stand in the channel because
 global placement held every cell on a macro pin's net inside the box of the
 macro row, whose only free space is that channel and the strips beside and
 above the macros.
+
+Run 029: a root buffer at each clock pin
+----------------------------------------
+
+In run 028 after the tree, the clock port ``clk`` drove the net to the tree
+builder's root itself, through the SDC's driving cell (buf_2): 0.22 pF,
+1.25 ns and a 1.67 ns slew at ss, before the root buffer's own 0.91 ns;
+sign-off then found that net's antenna ratio the worst of the design. Commit
+b9aced8 puts a clkbuf_16 beside each clock pin, inside the core, to drive
+that net. Run 029 ran that commit's clock-tree stage on run 028's placement
+database (6 threads, 1,657 s):
+
+========================================== ============ ============
+figure                                     run 028      run 029
+========================================== ============ ============
+port to the builder's root (ns)            1.25 + 0.91  0.16 + 0.51
+                                                        + 0.50
+target of the latency balance (ns)         7.488        6.478
+worst setup slack after repair (ns)        -1.127       -1.031
+total negative slack after repair (ns)     -30.7        -25.7
+hold slack after repair (ns)               +0.061       +0.061
+hold buffers                               203          203
+========================================== ============ ============
+
+The flops' arrivals (placement parasitics, slow corner) then spread from
+5.98 to 6.73 ns, 0.74 ns as in run 028: the buffer shifts every branch
+alike. It is not in a full run yet.
