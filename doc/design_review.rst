@@ -618,9 +618,10 @@ status names the run that covers the fix.
      - Run 009's GDS had 58,908 wires touching an SRAM's inner met1 at its
        edge and 660 shorts.
      - major
-     - Not yet read on a clean route: run 009's route left 566,145
-       violations.
-     - open
+     - Read on run 028's GDS (1,414 faults, 1,407 shorts; no route is clean
+       yet): the first is a copy 0 wire across the second north-west macro's
+       met1, row 62.
+     - runs/release-run.rst; open until a route is clean
    * - 58
      - With each copy's clock branch at the centre of its sinks, the tree
        builder gave one buffer of its trunk from the pin the branches of
@@ -631,4 +632,51 @@ status names the run that covers the fix.
      - A top-level trunk buffer that serves two copies gets a twin for each
        further copy, on the same input.
      - shared_logic passes on run 023's clock-tree database with the twins
-       (runs/frozen-rtl-route.rst); the next full run
+       (runs/frozen-rtl-route.rst); shared_logic passes on run 028's final
+       database
+   * - 59
+     - Global placement of the frozen RTL gave 17% more wire than the
+       revision before: its top-level region (output buffers and voters in
+       the channels between the fences) stopped converging after the timing
+       reweighting and only met its target at iteration 2,143, while the
+       copies settled round its wandering cells (runs 021 and 023).
+     - major
+     - The output cells stand beside their pins, held fixed, through global
+       placement.
+     - run 026 (6.38 m of wire after legalization against 7.50 m); run 028's
+       global route overflow 21,525 against run 023's 72,728
+   * - 60
+     - In each copy the tree builder left the gated flops 0.5 to 0.7 ns ahead
+       of the free-running ones, and copy 1 0.26 ns ahead of the others
+       (run 023), which the own clock-skew check counts in full.
+     - major
+     - A latency balance after the tree adds clock delay cells at each
+       copy's branch and each clock gate until their mean arrivals match the
+       latest branch.
+     - run 027 (spread 1.25 to 0.65 ns, hold buffers 384 to 184); own check
+       clock_skew 0.707 ns on run 028, still over 0.25 ns
+   * - 61
+     - The clock ports drove the long net to the tree builder's root
+       themselves through the SDC's driving cell: 0.22 pF, 1.24 ns and a
+       1.65 ns slew at ss, and the worst antenna ratio of run 028.
+     - major
+     - A root buffer stands beside each clock pin and drives that net.
+     - run 029 (latency 1.0 ns lower, -1.031 ns after the tree against
+       -1.127); not yet in a full run
+   * - 62
+     - Global placement held every cell on an SRAM pin's net inside the box
+       of its macro row, whose free space is the channel between the two
+       west macros and the strips beside them; their nets to the stripe
+       crossed the second macro, and the first LVS fault of run 028 is such
+       a wire over the macro's met1.
+     - major
+     - For the west pairs, whose macro row adjoins the copy's stripe, the
+       cells on macro pins are placed with the stripe's logic.
+     - run 031 (global route); not yet in a full run
+   * - 63
+     - The sign-off configuration's crossing entry still named the register
+       block's ready flop, which the frozen RTL no longer has, so crossings
+       failed in run 028 on three unlisted crossings from ``core_ready``.
+     - minor
+     - The entry names ``core_ready``, the initialization's done flag.
+     - ``signoff run --only crossings`` on run 028's build: 12 of 12

@@ -78,9 +78,16 @@ proc split_fences {} {
       }
     }
 
+    # A macro box that adjoins the logic box (the west pairs of copies 0 and 2) is no region of its own: its macros
+    # stand as fixed blocks, and the cells on their pins go with the logic and end at the stripe's edge under the
+    # pins. Held in the macro box, they filled the channel between the two macros and the strips beside them, and
+    # their nets to the stripe crossed the second macro (run 028: a 232 um met1 wire over it was the first of
+    # sign-off's 1,414 faults at a macro edge). A region holding nothing movable stops the placer (GPL-0304).
     set pinned [dict create]
     set index 0
     foreach {box holds} $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $lx1 && $x1 > $lx0 && ($y0 == $ly1 || $y1 == $ly0)} continue
       set group [make_group ${copy}_macros$index EXCLUSIVE [list $box]]
       foreach macro $holds {
         $group addInst $macro
@@ -99,7 +106,9 @@ proc split_fences {} {
       incr index
     }
     set group [make_group $copy EXCLUSIVE [list $logic_box]]
-    foreach inst $members { if {![dict exists $pinned $inst]} { $group addInst $inst } }
+    foreach inst $members {
+      if {![dict exists $pinned $inst] && ![[$inst getMaster] isBlock]} { $group addInst $inst }
+    }
   }
 }
 

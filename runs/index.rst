@@ -8,7 +8,10 @@ for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
 its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027 and
-029 give it after the tree in the flow's view, and run 025 the base's before the ECO's repair, with the flight
+029 give it after the tree in the flow's view, runs 030 and 031 on global-route
+parasitics, and run 025 the base's before the ECO's repair, with the flight
+030 global route run 028's tree, grt repair   -1.57    -365     +0.03 21,525   --      --         release-run.rst
+031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   --      0.683      release-run.rst
 SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1).
 

@@ -120,3 +120,87 @@ hold buffers                               203          203
 The flops' arrivals (placement parasitics, slow corner) then spread from
 5.98 to 6.73 ns, 0.74 ns as in run 028: the buffer shifts every branch
 alike. It is not in a full run yet.
+
+Run 030: repair on global-route parasitics
+------------------------------------------
+
+The flow repaired timing only on placement parasitics, so run 028's nets
+detoured by the global route reached sign-off unrepaired. The global-route
+stage of the working tree after commit 108e21a (``flow/grt.tcl``) repairs
+transition and capacitance, then setup and hold, on the global route's
+parasitics, each followed by legalization and an incremental global route
+of the changed nets, before the antenna repair. Run 030 ran it on run 028's
+clock-tree database (6 threads). A first version, which opened the
+incremental route before ``repair_design``, had not finished that repair's
+first pass after 27 minutes and was stopped; the version run here repairs
+first, as ORFS's global-route script does.
+
+============================================ ============ ============
+figure                                       run 028      run 030
+============================================ ============ ============
+stage time (s)                               1,140        4,153
+transition and capacitance repair            --           827 and 26
+                                                          misses, 683
+                                                          resized, 604
+                                                          buffers
+setup repair                                 --           935 endpoints,
+                                                          369 buffers,
+                                                          876 resized
+worst setup slack, global-route parasitics   -5.695 ns    -1.567 ns
+total negative slack                         -975.8 ns    -365.0 ns
+hold slack                                   -0.306 ns    +0.026 ns
+antenna violations after the jumpers         2,202        2,220
+nets over the upper and lower cuts           4,467, 4,235 4,477, 4,237
+============================================ ============ ============
+
+Legalizing the repair buffers moved 306 fenced cells into their fences, the
+farthest by 1,052 um: ``repair_design`` places a new buffer where its load
+is, with no regard for the fences. The worst path left is a scrub vote into
+copy 1 whose launching flop's clock pin sees a 1.14 ns slew: the clock
+nets, too, come out longer on the global route than on the tree's estimate.
+
+Run 031: cells on the west macros' pins placed with the stripe
+--------------------------------------------------------------
+
+Global placement solved each copy in rectangles: the stripe for its logic,
+and the box of its macro row for the macros together with every cell on a
+macro pin's net of up to 40 pins. For copies 0 and 2 that box's only free
+space is the 60 um channel between the two west macros and the strips
+beside and above them, so those cells stood there, and their nets to the
+stripe ran along and over the second macro (the first LVS fault above). In
+the working tree after commit 153c933 (``flow/groups.tcl``), a macro box that
+adjoins its copy's stripe is no placement region of its own: the macros stand
+as fixed blocks, and the cells on their pins go with the stripe's logic.
+Copy 1's macro boxes, beyond other copies' stripes, keep their cells. A
+first try kept the box as a region holding only the fixed macros, and the
+placer stopped at once (``GPL-0304 RePlAce diverged at initial iteration``).
+
+Run 031 ran global placement, placement, the clock tree and the global route
+of that working tree (the committed flow otherwise, without the repair of run
+030) from run 028's floorplan database, 6 threads.
+
+============================================ ============ ============
+figure                                       run 028      run 031
+============================================ ============ ============
+cells in the two west channels (clock tree)  320          29
+copy cells in the west macro rows            618          183
+wire after global placement's legalization   6.375 m      6.257 m
+slack after placement (ns)                   -0.372       -0.944
+slack after the tree (ns)                    -1.127       -1.488
+total negative slack after the tree (ns)     -30.7        -41.4
+hold buffers                                 203          191
+global-route overflow                        21,525       18,309
+  met1, met2, met3, met4                     2,616,       1,069,
+                                             14,101,      13,603,
+                                             2,048, 2,760 1,255, 2,382
+global-route wire                            10.01 m      9.83 m
+slack on global-route parasitics (ns)        -5.695       -4.740
+total negative slack there (ns)              -975.8       -847.6
+hold there (ns)                              -0.306       -0.010
+============================================ ============ ============
+
+The congestion over the west macros is gone but for one column over the
+second south-west macro (``macro-pin-cells-congestion.png``); the west end of
+copy 1's stripe is unchanged. The worst path after placement and after the
+tree is the same miss-port input into a fill-address vote as before, 0.36 to
+0.57 ns worse here; it was not studied further. Not yet detail-routed.
