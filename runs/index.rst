@@ -7,11 +7,9 @@ standard-cell area without macros, taps or fill: the synthesized netlist's
 for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
-its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027 and
-029 give it after the tree in the flow's view, runs 030 and 031 on global-route
-parasitics, and run 025 the base's before the ECO's repair, with the flight
-030 global route run 028's tree, grt repair   -1.57    -365     +0.03 21,525   --      --         release-run.rst
-031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   --      0.683      release-run.rst
+its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027
+and 029 give it after the tree in the flow's view, runs 030 and 031 on
+global-route parasitics, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1).
 
@@ -47,4 +45,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 027 clock tree   run 023's placement, 341179c -1.42    -48      +0.06 not run  --      0.713      convergence-and-balance.rst
 028 sign-off     341179c clean clone          -7.43    -2,277   -0.25 21,525   75,681  0.688      release-run.rst
 029 clock tree   run 028's placement, b9aced8 -1.03    -26      +0.06 not run  --      0.686      release-run.rst
+030 global route run 028's tree, grt repair   -1.57    -365     +0.03 21,525   --      --         release-run.rst
+031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   --      0.683      release-run.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
