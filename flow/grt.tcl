@@ -1,6 +1,8 @@
 source flow/setup.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+source flow/groups.tcl
+source flow/space_ties.tcl
 # The tree exists, so the port budgets follow its mean arrival, as in sign-off.
 set ::clock_tree_built 1
 open_stage $out/cts.odb
@@ -28,6 +30,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file delete $out/grt_congestion.rpt
 global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion -verbose
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Nets that the router takes round congestion come out several times their placed length: after run 028's
+# global route an inv_2 drove a 540 um cross-copy net routed over about 1.8 mm of met4 alone (0.98 pF, 6.97 ns
+# slew), and setup read -5.695 ns against -1.127 after the tree. Transition, capacitance, setup and hold are
+# repaired again on the routed estimate, each repair followed by legalization and an incremental route of the
+# nets it changed. On run 028's tree this brought those figures to -1.567 ns and hold from -0.306 to +0.026 ns,
+# and the stage from 19 to 69 minutes (run 030).
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  assign_new_cells
+  detailed_placement -max_displacement {1500 300}
+  space_tie_cells
+  global_route -end_incremental -allow_congestion
+}
+estimate_parasitics -global_routing
+repair_design
+legalize_and_reroute
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns $::grt_setup_repair_tns
+repair_timing -hold -hold_margin $::grt_hold_margin
+legalize_and_reroute
 
 # ANTENNAS
 # Jumpers only: diodes beside pins in the crowded copy fences could not be legalized (DPL-0036 on 23 of them).
