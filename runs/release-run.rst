@@ -159,6 +159,13 @@ is, with no regard for the fences. The worst path left is a scrub vote into
 copy 1 whose launching flop's clock pin sees a 1.14 ns slew: the clock
 nets, too, come out longer on the global route than on the tree's estimate.
 
+The detailed router's initial iteration on run 030's global route (5
+threads, 23 min 48 s) left 79,843 violations against run 028's 75,681
+(shorts 61,170 against 57,376), with 8.57 m of wire and 567,466 vias; 1,466
+nets over an antenna ratio. The repair's 973 buffers for transition and
+setup add nets to a route that is still overflowed; the repair itself is
+kept, since it is the only step that sees the detours before sign-off does.
+
 Run 031: cells on the west macros' pins placed with the stripe
 --------------------------------------------------------------
 
@@ -204,10 +211,3 @@ second south-west macro (``macro-pin-cells-congestion.png``); the west end of
 copy 1's stripe is unchanged. The worst path after placement and after the
 tree is the same miss-port input into a fill-address vote as before, 0.36 to
 0.57 ns worse here; it was not studied further. Not yet detail-routed.
-
-The detailed router's initial iteration on run 030's global route (5
-threads, 23 min 48 s) left 79,843 violations against run 028's 75,681
-(shorts 61,170 against 57,376), with 8.57 m of wire and 567,466 vias; 1,466
-nets over an antenna ratio. The repair's 973 buffers for transition and
-setup add nets to a route that is still overflowed; the repair itself is
-kept, since it is the only step that sees the detours before sign-off does.
