@@ -211,3 +211,35 @@ second south-west macro (``macro-pin-cells-congestion.png``); the west end of
 copy 1's stripe is unchanged. The worst path after placement and after the
 tree is the same miss-port input into a fill-address vote as before, 0.36 to
 0.57 ns worse here; it was not studied further. Not yet detail-routed.
+
+The branches after the GDS
+--------------------------
+
+``make signoff`` ended after 4 h 29 min with the steps gds, scan-shift,
+reset-sim, views-base, eco-gds, eco-tests and views-flight passing, and
+signoff-base, checks, signoff-flight and eco-checks failing.
+
+- Own checks on the base's final database: copy_separation 43.52 um,
+  copy_regions, shared_logic, outline (45.20%) and hold_buffers (0.32%)
+  pass; clock_skew 0.707 ns (pclk 0.119 ns), voted_bits 1,057 and cut_count
+  77.0% and 74.3% fail. The scan shift simulation passes through all 17
+  chains (2,713 bits over 475 shifts), and the four-state reset simulation
+  passes. IR drop at sign-off: 0.097% on vssd1 and 0.064% on vccd1.
+- The flight ECO read -7.427 ns of setup and -0.749 ns of hold on the base
+  with the flight SDC, repaired 1,656 transition and 42 capacitance misses
+  (1,263 cells resized, 160 buffers), 58 hold endpoints (58 hold buffers) and
+  1,475 setup endpoints, and counted 302 cells added, 3,243 resized and 2
+  moved. Its incremental detailed route stopped on the base's wires
+  (DRT-1010) and every signal wire was routed again: 88,609 violations.
+- Flight sign-off: SIGNOFF FAIL. equiv, frozen, gatesim, rtl, grid, macros,
+  parasitics, power and IR (0.110%) pass; setup -15.05 ns at ss (2,237
+  endpoints), hold -0.006 ns at tt (1 endpoint), 3,594 pins over 1.0 ns (the
+  worst 22.62 ns, copy 1's scan enable), 9,945 DRC markers, 11,598 LVS
+  faults at macro edges and 1,320 shorts; crossings fail on the same stale
+  entry as the base's. signoff/pending has no row for the flight
+  configuration.
+- Flight own checks: copy_separation, copy_regions, shared_logic, outline,
+  hold_buffers (0.40% against 8%) and frozen_cells pass; eco_changes 6.79%
+  against 4%, clock_skew, voted_bits and cut_count fail. The flight
+  netlist's scan shift and reset simulations pass.
+- Views of both revisions were written.
