@@ -672,7 +672,8 @@ status names the run that covers the fix.
      - major
      - For the west pairs, whose macro row adjoins the copy's stripe, the
        cells on macro pins are placed with the stripe's logic.
-     - run 031 (global route); not yet in a full run
+     - run 031 (overflow 18,309 against 21,525; initial detailed iteration
+       62,439 violations against 75,681); not yet through LVS or a full run
    * - 63
      - The sign-off configuration's crossing entry still named the register
        block's ready flop, which the frozen RTL no longer has, so crossings

@@ -46,5 +46,5 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 028 sign-off     341179c clean clone          -7.43    -2,277   -0.25 21,525   75,681  0.688      release-run.rst
 029 clock tree   run 028's placement, b9aced8 -1.03    -26      +0.06 not run  --      0.686      release-run.rst
 030 global route run 028's tree, grt repair   -1.57    -365     +0.03 21,525   --      --         release-run.rst
-031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   --      0.683      release-run.rst
+031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   62,439  0.683      release-run.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

@@ -210,7 +210,13 @@ The congestion over the west macros is gone but for one column over the
 second south-west macro (``macro-pin-cells-congestion.png``); the west end of
 copy 1's stripe is unchanged. The worst path after placement and after the
 tree is the same miss-port input into a fill-address vote as before, 0.36 to
-0.57 ns worse here; it was not studied further. Not yet detail-routed.
+0.57 ns worse here; it was not studied further.
+
+The flow's route stage on run 031's global route (the initial iteration, 8
+threads, 14 min 30 s) left 62,439 violations against run 028's 75,681:
+shorts 46,945 against 57,376 (met3 14,143 against 20,258, met4 2,593
+against 5,362), metal spacing 9,028 against 10,506. No GDS, LVS or
+sign-off run was made of it.
 
 The branches after the GDS
 --------------------------

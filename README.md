@@ -122,8 +122,9 @@ Open:
 - The first LVS fault at a macro edge is a copy 0 wire across the second
   north-west macro from cells that global placement put in the channel
   between the two macros (runs/release-run.rst). The flow now places the
-  cells on those macros' pins with the stripe's logic (run 031, not yet
-  routed in detail).
+  cells on those macros' pins with the stripe's logic (run 031: global-route
+  overflow 18,309 against 21,525, and the initial detailed iteration 62,439
+  violations against 75,681; no LVS run of it yet).
 - Repair after global routing: in the flow since commit 9da5304; on run
   028's tree (run 030) it took the slack on global-route parasitics from
   -5.695 to -1.567 ns and hold from -0.306 to +0.026 ns, and the stage from
