@@ -677,7 +677,11 @@ core's west edge.
   pins, the APB pins, the reset pins and ``irq`` share the north gap, and the
   scan pins the south gap.
 - A 40 um strip along the west edge holds the miss-port roots and response
-  voters, and one along the east edge holds the AXI voters. Copy
+  voters, and one along the east edge holds the AXI voters. In the middle
+  band the copy stripes begin 170 um east of the west strip. Each of the 432
+  miss-port pins has a net across each cut, and with the copies' logic
+  packed up to the strip their vote nets had already taken every vertical
+  track there (run 033). Copy
   regions are exclusive. Repair and clock buffers are assigned to the group of
   the copy whose net they drive before each legalization, and top-level cells
   stay in the gaps, channels and strips.
@@ -698,19 +702,21 @@ tracks                                          count
 =============================================== ==============
 met2 at 0.46 um                                 5,318
 met4 at 0.92 um                                 2,659
-less the 44 met4 straps (22 pitches of 108.56   308
+less the 22 met4 straps (11 pitches of 217.12   154
 um, a vccd1 and a vssd1 strap in each), 4 met2
 and 3 met4 tracks each
-less the global-route adjustments (0.35 on      2,053
+less the global-route adjustments (0.35 on      2,090
 met2, 0.1 on met4)
-usable                                          5,616
+usable                                          5,733
 =============================================== ==============
 
 Until commit 71e12a2 the straps stood at a 27.14 um pitch, and this count took
 one strap a pitch where there are two: 4,896 usable tracks, not the 5,373
 written here then. The wider pitch returns about 13 met2 and 11 met4 tracks in
 every 100 um of width; on run 016's database it halved the global-route
-overflow (runs/index.rst, run 020).
+overflow (runs/index.rst, run 020). Doubling the pitch again, to 217.12 um,
+returns another 117 tracks on a cut and took the overflow of a placed
+database from 12,476 to 11,135 (run 035).
 
 Every voted bit crosses each cut three times (each copy's next value reaches
 the other two), and so does each parity bit and write flag of a gated word
@@ -731,7 +737,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid uses met1 rails, met4 vertical straps (a vccd1 and a vssd1 strap,
-1.6 um wide, in every 108.56 um) and met5 horizontal straps (1.6 um every
+1.6 um wide, in every 217.12 um) and met5 horizontal straps (1.6 um every
 27.2 um). The met5 straps cross the
 macros and join their met4 rings. Signals are routed on met1 to met4. The
 static IR drop limit is 3% per rail (48 mV at 1.60 V), with 6 mW assumed per

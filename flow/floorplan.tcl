@@ -108,6 +108,9 @@ set copy1_bottom [expr {$copy2_top + $copy_gap}]
 set copy1_top [expr {$copy1_bottom + $band * $middle_stripe_share}]
 set copy0_bottom [expr {$copy1_top + $copy_gap}]
 set west_edge [expr {$x0 + $strip}]
+# Every miss-port pin net reaches copies 0 and 2 across the cuts at the west edge, where the copies' own
+# vote nets left no vertical tracks for them, so the stripes begin port_keepout further east.
+set band_west [expr {$west_edge + $port_keepout}]
 set east_edge [expr {$x1 - $strip}]
 set pair_edge [expr {$west_end + $side_channel}]
 set neck_west [expr {$east_x - $side_channel}]
@@ -118,17 +121,17 @@ set south_inner [expr {$south_top + $inner_band}]
 set fences [dict create]
 dict set fences copy0 [list \
   [list $west_edge $north_y $pair_edge $y1] \
-  [list $west_edge $copy0_bottom [expr {$neck_west - $copy_gap}] $north_y] \
+  [list $band_west $copy0_bottom [expr {$neck_west - $copy_gap}] $north_y] \
   [list [expr {$neck_east + $copy_gap}] $copy0_bottom $east_edge [expr {$north_inner - $copy_gap}]]]
 dict set fences copy1 [list \
-  [list $west_edge $copy1_bottom $east_edge $copy1_top] \
+  [list $band_west $copy1_bottom $east_edge $copy1_top] \
   [list $neck_west $copy1_top $neck_east $north_inner] \
   [list $neck_west $north_inner $east_edge $y1] \
   [list $neck_west $south_inner $neck_east $copy1_bottom] \
   [list $neck_west $y0 $east_edge $south_inner]]
 dict set fences copy2 [list \
   [list $west_edge $y0 $pair_edge $south_top] \
-  [list $west_edge $south_top [expr {$neck_west - $copy_gap}] $copy2_top] \
+  [list $band_west $south_top [expr {$neck_west - $copy_gap}] $copy2_top] \
   [list [expr {$neck_east + $copy_gap}] [expr {$south_inner + $copy_gap}] $east_edge $copy2_top]]
 
 proc to_dbu {value} { expr {round($value * $::dbu)} }

@@ -11,6 +11,7 @@ set macro_inset 60.0                ;# west pair and east macro from the core's 
 set macro_grid 6.9                  ;# macro top edges sit 0.8 above this grid
 set macro_grid_offset 0.8
 set strip 40.0                      ;# top-level strips on the west and east edges
+set port_keepout 170.0              ;# free of copy cells beside the west strip, for the miss-port nets
 set copy_gap 30.0                   ;# between regions of different copies
 set side_channel 30.0               ;# owning copy's channel beside an outer macro face
 set inner_band 45.0                 ;# copy 1's band along its macros' inner faces
@@ -42,5 +43,5 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 # POWER GRID
 set rail_width 0.48
 set strap_width 1.6
-set met4_pitch 108.56               ;# a vccd1 and a vssd1 strap each; each strap and its via stacks take about 3 met4 and 3 met2 tracks
+set met4_pitch 217.12               ;# a vccd1 and a vssd1 strap each; each strap and its via stacks take about 3 met4 and 3 met2 tracks
 set met5_pitch 27.2

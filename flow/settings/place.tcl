@@ -1,5 +1,5 @@
 # PLACEMENT
-set place_density 0.40               ;# spreads each copy over its whole stripe, which cut global-route overflow by 70%
+set place_density 0.32               ;# fills the east ends of the stripes, which 0.40 left empty
 set timing_driven_overflow {40}
 set setup_margin 0.0
 set setup_repair_tns 100
