@@ -681,3 +681,16 @@ status names the run that covers the fix.
      - minor
      - The entry names ``core_ready``, the initialization's done flag.
      - ``signoff run --only crossings`` on run 028's build: 12 of 12
+   * - 64
+     - The global route ran out of vertical tracks at the west end of copy
+       1's stripe: each of the 432 miss-port pins has a net across each cut
+       there, and the placer packed every copy's port logic up to the west
+       strip at its 40% target while the stripes' east ends stayed empty
+       (run 031: 9,800 of 18,309 overflow west of x = 600 um; 286 nets in
+       the westmost 100 um against 239 tracks).
+     - major
+     - The stripes begin 170 um east of the west strip in the middle band,
+       the target density is 0.32 and the met4 straps stand at 217.12 um.
+     - runs 033 to 036 on run 031's netlist (probe global route of the
+       placed database 15,729 to 8,713 with keep-out and density); run 037
+       from a clean clone

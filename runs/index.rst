@@ -11,7 +11,9 @@ its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027
 and 029 give it after the tree in the flow's view, runs 030 and 031 on
 global-route parasitics, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
-violations, run 018's after its second iteration (iteration 1).
+violations, run 018's after its second iteration (iteration 1) and run 032's
+after its fourth (iteration 3). The overflow of runs 033, 035 and 036 is that
+of a global route of the placed database, before any tree.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
 run stage        source                       WNS (ns) TNS (ns) hold  overflow DRC     area (mm2) record
@@ -47,4 +49,9 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 029 clock tree   run 028's placement, b9aced8 -1.03    -26      +0.06 not run  --      0.686      release-run.rst
 030 global route run 028's tree, grt repair   -1.57    -365     +0.03 21,525   --      --         release-run.rst
 031 global route run 028's floorplan          -4.74    -848     -0.01 18,309   62,439  0.683      release-run.rst
+032 detail route run 031, 64 iterations       --       --       --    18,309   18,238  --         west-end-congestion.rst
+033 placement    run 031's netlist, 0.32      -0.33    -4.0     +0.02 12,476   --      --         west-end-congestion.rst
+034 global place run 033, west blockage       --       --       --    diverged --      --         west-end-congestion.rst
+035 placement    run 033, met4 at 217.12 um   -0.33    -4.0     +0.02 11,135   --      --         west-end-congestion.rst
+036 placement    run 033, west keep-out       -0.82    -21      +0.01 8,713    --      --         west-end-congestion.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
