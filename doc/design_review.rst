@@ -694,3 +694,16 @@ status names the run that covers the fix.
      - runs 033 to 036 on run 031's netlist (probe global route of the
        placed database 15,729 to 8,713 with keep-out and density); run 037
        from a clean clone
+   * - 65
+     - The clock tree missed the own check's 0.25 ns between copies (run
+       037: 0.692 ns). The spread lay between leaf nets (5.77 to 6.55 ns
+       late arrival over 647 leaf nets, within 11 ps on any one), and some
+       gated groups came out later than the branches, which the balance's
+       delay cells could not mend.
+     - major
+     - Late gates move one level up the tree, the gate balance no longer
+       overshoots, and each leaf net is delayed to the latest leaf net's
+       mean, with mixed leaf drivers split by a twin (specification,
+       Clocks).
+     - runs 042 to 045 on run 040's placement (own check 0.232 ns in run
+       044, on placement parasitics); not yet through a route

@@ -506,6 +506,18 @@ between copies and the refill flops sit on port paths. ``pclk`` (20.0 ns) is
 asynchronous to ``clk`` and reaches only the bridges and the APB-reset
 synchronizers.
 
+The tree builder's own balance leaves the leaf nets, the nets that drive
+flops, up to 0.8 ns apart, while the flops on one leaf net lie within about
+10 ps of each other. The flow therefore balances the tree after the builder
+in four steps: each copy's branch as a whole, clock gates whose flops are
+late moved one level up the tree, each clock gate's flops, and last each leaf
+net, with delay cells (``clkbuf_2`` or ``clkbuf_4``) ahead of the leaf
+driver until its flops' mean arrival is within about half a cell of the
+latest leaf net's. A leaf driver that also drives clock gates or buffers
+first hands them to a twin of itself on the same input. The target is at
+most 0.25 ns between any two flops of different branches at the slow
+corner, midway between early and late arrival (own check ``clock_skew``).
+
 Clock gates are ``mmu_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_2``, test
 enable on ``scan_en``), 14 per copy. A gated word (walk-cache entry, queue
 entry payload, held response) keeps its hold multiplexer ahead of its voter.

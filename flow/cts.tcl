@@ -167,9 +167,32 @@ detailed_placement -max_displacement {1500 300}
 # LATENCY BALANCE
 # Delay cells bring each copy's branch and each clock gate's flops to the latest branch's mean arrival (run 023:
 # gated flops 0.5 to 0.7 ns ahead of the free-running ones, copy 1 0.26 ns ahead; on its database the flops'
-# arrivals then spread over 0.68 ns instead of 1.25).
-balance_clock_latency clk $clock_delay_cell $clock_delay_rounds
+# arrivals then spread over 0.68 ns instead of 1.25), and then each leaf net to the latest leaf net (run 044:
+# 0.232 ns between copies by the own check on placement parasitics, against 0.692 in run 037).
+balance_clock_latency clk $clock_delay_cell $clock_delay_rounds $clock_leaf_cells $clock_leaf_rounds \
+  $clock_late_tolerance $clock_leaf_tolerance
 detailed_placement -max_displacement {1500 300}
+
+# CLOCK CELLS HELD
+# The tree's buffers, delay cells and clock gates stay where the balance measured them. Legalized again after
+# repair, delay cells in the crowded west ends of the east boxes moved by up to 70 um, and the leaves behind
+# them came up to 0.4 ns late (run 045: 0.501 ns between copies after repair, against 0.232 ns before it).
+# Only cells whose owner is settled, a copy's group or the top level, are held: the legalizer must still be
+# free to move a builder's buffer that belongs to neither out of a fence (run 046 stopped on two such).
+set held 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[$inst getGroup] eq "NULL" && ![is_top_level $inst]} continue
+  set clock_cell [string match *dlclkp* [$master getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+  }
+  if {!$clock_cell} continue
+  $inst setPlacementStatus FIRM
+  incr held
+}
+utl::info FLW 53 "$held clock cells held in place"
 estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE

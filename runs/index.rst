@@ -7,13 +7,15 @@ standard-cell area without macros, taps or fill: the synthesized netlist's
 for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
-its final database, as is run 028's (hold at ff). Runs 019, 023, 024, 027
-and 029 give it after the tree in the flow's view, runs 030 and 031 on
+its final database, as are runs 028's and 040's (hold at ff). Runs 019,
+023, 024, 027, 029, 037 and 045 give it after the tree in the flow's view
+(run 041 before the tree's repair), runs 030 and 031 on
 global-route parasitics, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1) and run 032's
 after its fourth (iteration 3). The overflow of runs 033, 035 and 036 is that
-of a global route of the placed database, before any tree.
+of a global route of the placed database, before any tree. Run 040's TNS is
+sign-off's sum over the failing endpoints at ss.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
 run stage        source                       WNS (ns) TNS (ns) hold  overflow DRC     area (mm2) record
@@ -54,4 +56,13 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 034 global place run 033, west blockage       --       --       --    diverged --      --         west-end-congestion.rst
 035 placement    run 033, met4 at 217.12 um   -0.33    -4.0     +0.02 11,135   --      --         west-end-congestion.rst
 036 placement    run 033, west keep-out       -0.82    -21      +0.01 8,713    --      --         west-end-congestion.rst
+037 clock tree   b668745 clean clone          -0.73    -39      +0.00 not run  --      --         keep-out-release-run.rst
+038 clock tree   run 037, no delay derate     --       --       --    not run  --      --         keep-out-release-run.rst
+039 placement    run 037, gpl overflow 0.05   --       --       --    lost     --      --         keep-out-release-run.rst
+040 sign-off     4744d33 clean clone          -6.33    -2,153   -0.18 10,323   82,645  --         keep-out-release-run.rst
+041 clock tree   run 040's placement          -1.53    --       -0.33 not run  --      --         keep-out-release-run.rst
+042 clock tree   run 040, leaf balance        --       --       --    not run  --      --         keep-out-release-run.rst
+043 clock tree   run 040, twins, legalized    --       --       --    not run  --      --         keep-out-release-run.rst
+044 clock tree   run 040, leaf delay memory   --       --       --    not run  --      --         keep-out-release-run.rst
+045 clock tree   run 044 with repair          -1.12    -58      +0.04 not run  --      --         keep-out-release-run.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

@@ -6,6 +6,10 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2   ;# about 0.2 ns at the slow corner ahead of one pin, the step of the latency balance
 set clock_delay_rounds 4
+set clock_leaf_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}   ;# ahead of a leaf driver: about 0.18 and 0.22 ns
+set clock_leaf_rounds 8
+set clock_leaf_tolerance 0.04       ;# a leaf's mean this far from the target gets its last cell changed
+set clock_late_tolerance 0.1        ;# a gate's flops this far after the branches move one level up
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.0
