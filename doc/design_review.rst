@@ -705,5 +705,6 @@ status names the run that covers the fix.
        overshoots, and each leaf net is delayed to the latest leaf net's
        mean, with mixed leaf drivers split by a twin (specification,
        Clocks).
-     - runs 042 to 045 on run 040's placement (own check 0.232 ns in run
-       044, on placement parasitics); not yet through a route
+     - runs 042 to 047 on run 040's placement (own check 0.232 ns after
+       the whole stage in run 047, on placement parasitics); not yet
+       through a route

@@ -8,7 +8,7 @@ for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
 its final database, as are runs 028's and 040's (hold at ff). Runs 019,
-023, 024, 027, 029, 037 and 045 give it after the tree in the flow's view
+023, 024, 027, 029, 037, 045 and 047 give it after the tree in the flow's view
 (run 041 before the tree's repair), runs 030 and 031 on
 global-route parasitics, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
@@ -65,4 +65,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 043 clock tree   run 040, twins, legalized    --       --       --    not run  --      --         keep-out-release-run.rst
 044 clock tree   run 040, leaf delay memory   --       --       --    not run  --      --         keep-out-release-run.rst
 045 clock tree   run 044 with repair          -1.12    -58      +0.04 not run  --      --         keep-out-release-run.rst
+046 clock tree   run 045, clock cells held    stopped  --       --    not run  --      --         keep-out-release-run.rst
+047 clock tree   run 046, owned cells held    -1.07    -52      +0.06 not run  --      --         keep-out-release-run.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

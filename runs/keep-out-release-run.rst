@@ -91,7 +91,9 @@ global route                   3,456 s; overflow 10,323 (met1 1,432,
 The global route's overflow fell from 21,525 (run 028) and 18,309 (run 031)
 to 10,323. The flow's cut count puts 4,497 nets across the upper cut and
 4,302 across the lower, with 2,355 and 2,117 of the overflow on them: the
-congestion map shows both cuts overflowed along their whole length, and the
+congestion map (``keep-out-congestion.png``, drawn by the stage from its
+congestion report over the placed cells) shows both cuts overflowed along
+their whole length, and the
 rest in copy 1's west end, in the west ends of the east boxes of copies 0
 and 2 beside copy 1's necks, and at the necks' north and south ends.
 
@@ -132,6 +134,16 @@ run 028 came from cells in the channel between the two west macros, which
 the flow has since placed with the stripe's logic (run 031); run 040 has one
 such fault left, a wire touching the inner met2 of a macro at (1,489.9,
 1,352.4) um.
+
+The flight branch began at 14:37 with the ECO on the base's routed
+database. Its repair added 345 cells, resized 3,056 and moved 2 (8,517 nets
+touched, 8,172 routed wires destroyed) by 15:09; its incremental global route
+and five rounds of antenna repair then ran until about 16:35, when its
+detailed route began. Each round found the same 2,698 antenna violations:
+with the detailed route as the source, the repair warns that only one round
+serves (GRT-0121), so the ECO's later rounds bought nothing. The branch had not
+ended when this record was written (17:00), so run 040 gives no flight
+figures; run 028's stand.
 
 Runs 041 to 045: balancing the clock at its leaf nets
 -----------------------------------------------------
@@ -205,3 +217,14 @@ place (FIRM) once balanced. It stopped at the stage's placement check
 and to the top level when they were held, were given a copy's group after
 repair, and could then no longer move into its fence. Run 047 holds only the
 cells whose owner is settled.
+
+Run 047 ran the whole stage with that change. It passed its placement
+check, with 2,337 clock cells held, and the own check reads 0.232 ns between
+copies after repair (copy arrivals 5.858 to 6.113 ns, top 5.987 to 6.061 ns),
+as before repair in run 044. The flow's slack after the stage is -1.070 ns
+(TNS -52.1 ns) against run 040's -0.731 ns (TNS -39.3 ns), hold +0.061 ns
+with 157 hold buffers (0.23% of cell area); copy separation, regions and
+shared logic pass. The stage took 4,189 s on 8 threads while other runs
+shared the machine, against 1,413 s in run 040: each of the five leaf rounds
+legalizes the whole design before it measures. No global or detailed route
+of this tree has run.
