@@ -267,9 +267,9 @@ proc remove_clock_delay {inst cell} {
 # comes nearest its gap if the gap is at least half that delay. A leaf whose last cell passed the target by more
 # than the tolerance gets the cell type with less delay instead, once, and loses the cell if it is still more
 # than half the cell's delay past the target; one that is still behind by more than the tolerance gets the type
-# with more delay, once, or another cell. A leaf's own measured delay replaces the first round's figure, since a cell ahead of a
-# large driver adds more. Each round is legalized before it is measured, since a cell that the legalizer moves
-# drives a longer wire.
+# with more delay, once, or another cell. A leaf's own measured delay replaces the first round's figure, since
+# a cell ahead of a large driver adds more. Each round is legalized before it is measured, since a cell that
+# the legalizer moves drives a longer wire.
 proc balance_clock_leaves {clock cells max_rounds tolerance} {
   set block [ord::get_db_block]
   set means [leaf_means $clock]
