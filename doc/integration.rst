@@ -225,7 +225,9 @@ under 8% of cell area. We make it as an ECO on the base's routed database
   that the repair left alone are locked while the new and resized cells are
   legalized, and tie cells then keep a free site on each side.
 - Wires of every net whose pins changed or moved are destroyed and routed
-  again, followed by antenna repair, detailed routing and fill. When the
+  again, followed by detailed routing, an antenna check and fill. Antennas
+  are not repaired in the ECO: jumper repair on a detailed route made no
+  progress in run 040's ECO and left wires that the router refused. When the
   router stops while reading the base's wires back (DRT-1010 on run 024's
   route), every signal wire is routed again from the guides.
 

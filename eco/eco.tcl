@@ -9,7 +9,6 @@ set_thread_count $::env(THREADS)
 
 set eco_hold_margin 0.03             ;# estimation error only, since the SDC now carries the 60 ps
 set eco_setup_margin 0.0
-set antenna_rounds 1                ;# jumpers made no progress after their first pass in run 025 (2,288 in each iteration), and each round costs a detailed route
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # BASE DATABASE
@@ -183,10 +182,12 @@ utl::info FLW 74 "[dict size $touched] nets touched, $destroyed routed wires des
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE AND ANTENNAS
-# The router keeps the base's wires on untouched nets. On a base whose route still has violations it can stop while
-# reading them back (DRT-1010, a non-orthogonal wire at a macro pin in run 025); every signal wire is then destroyed
-# and routed again from the guides. Rerouted long nets can break an antenna rule again, so repair and routing are
-# repeated while the count of violations falls.
+# The router keeps the base's wires on untouched nets and routes the touched ones from the guides. On a base whose
+# route still has violations it can stop while reading them back (DRT-1010, a non-orthogonal wire at a macro pin in
+# run 025); every signal wire is then destroyed and routed again from the guides. Antennas are checked, not repaired:
+# jumper repair on a detailed route found the same 2,698 violations in each of its five iterations in run 040's ECO
+# (GRT-0121: one iteration only with that source), and after it the router refused 130 non-orthogonal wires
+# (DRT-1010), so the whole block was routed again.
 proc eco_detailed_route {} {
   global out droute_iterations block
   if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1} message]} {
@@ -197,16 +198,8 @@ proc eco_detailed_route {} {
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
   }
 }
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -jumper_only -allow_congestion
 eco_detailed_route
-set violations [check_antennas -report_file $out/eco_antenna.rpt]
-for {set round 1} {$round < $antenna_rounds && $violations > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -jumper_only -allow_congestion
-  eco_detailed_route
-  set before $violations
-  set violations [check_antennas -report_file $out/eco_antenna.rpt]
-  if {$violations >= $before} break
-}
+check_antennas -report_file $out/eco_antenna.rpt
 
 # FILL
 filler_placement $fill_cells
