@@ -708,3 +708,14 @@ status names the run that covers the fix.
      - runs 042 to 047 on run 040's placement (own check 0.232 ns after
        the whole stage in run 047, on placement parasitics); not yet
        through a route
+   * - 66
+     - The leaf balance of row 65 gave each twin buffer's output net the
+       twin's own name. The database keeps instance and net names apart,
+       but a Verilog netlist declares both in one scope, so run 048's
+       netlist repeated 281 names and every sign-off check that reads it,
+       the scan shift and the reset simulation stopped on it.
+     - major
+     - The twin's net is named ``<driver>_clock_cells_net``, and the flow
+       stops (FLW-0082) if the twin's or the net's name is taken.
+     - run 048 (the failure); run 052 (the tree with the fix on run 048's
+       placement, its netlist read back by Yosys; see runs/release-v1.rst)

@@ -227,9 +227,9 @@ under 8% of cell area. We make it as an ECO on the base's routed database
 - Wires of every net whose pins changed or moved are destroyed and routed
   again, followed by detailed routing, an antenna check and fill. Antennas
   are not repaired in the ECO: jumper repair on a detailed route made no
-  progress in run 040's ECO and left wires that the router refused. When the
-  router stops while reading the base's wires back (DRT-1010 on run 024's
-  route), every signal wire is routed again from the guides.
+  progress in run 040's ECO. When the router stops while reading the wires
+  back (DRT-1010, in the ECOs of runs 025, 028, 040 and 049), every
+  signal wire is routed again from the guides.
 
 At most 4% of the base's cells may be added, resized or moved. The outline,
 pins, ports, clock tree and logic are held to the base's final database by

@@ -182,12 +182,13 @@ utl::info FLW 74 "[dict size $touched] nets touched, $destroyed routed wires des
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE AND ANTENNAS
-# The router keeps the base's wires on untouched nets and routes the touched ones from the guides. On a base whose
-# route still has violations it can stop while reading them back (DRT-1010, a non-orthogonal wire at a macro pin in
-# run 025); every signal wire is then destroyed and routed again from the guides. Antennas are checked, not repaired:
-# jumper repair on a detailed route found the same 2,698 violations in each of its five iterations in run 040's ECO
-# (GRT-0121: one iteration only with that source), and after it the router refused 130 non-orthogonal wires
-# (DRT-1010), so the whole block was routed again.
+# The router keeps the base's wires on untouched nets and routes the touched ones from the guides. Reading the wires
+# back after the ECO's edits, it reports non-orthogonal wires and stops (DRT-1010: 130 on 99 nets in run 049's ECO,
+# with no antenna repair before it; none when run 050 routed the base's own wires again). Every signal wire is then
+# destroyed and routed again from the guides. Destroying only the nets that it names did not serve: each new start
+# named others (98, then 29, then more in run 051), and each start costs the router's pin access again. Antennas are
+# checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five
+# iterations in run 040's ECO (GRT-0121: one iteration only with that source).
 proc eco_detailed_route {} {
   global out droute_iterations block
   if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1} message]} {

@@ -231,8 +231,15 @@ proc split_mixed_leaves {clock names} {
         lappend moved $load
       }
     }
-    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_clock_cells]
-    set net [odb::dbNet_create $block ${name}_clock_cells]
+    # The twin and its net take different names: a Verilog netlist declares both in one scope.
+    set twin_name ${name}_clock_cells
+    set net_name ${twin_name}_net
+    if {[$block findInst $twin_name] ne "NULL" || [$block findNet $twin_name] ne "NULL" ||
+        [$block findInst $net_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+      utl::error FLW 82 "name of the twin of $name or of its net is taken"
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
     [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
     [$twin findITerm [[$output getMTerm] getName]] connect $net
