@@ -8,14 +8,14 @@ for runs 001 to 005, and the placed cells' from run 006 on, which adds the
 scan flops' size and the repair buffers. Run 008's slack is after the clock
 tree, with propagated clocks, as is run 010's, and run 009's is sign-off's on
 its final database, as are runs 028's and 040's (hold at ff). Runs 019,
-023, 024, 027, 029, 037, 045 and 047 give it after the tree in the flow's view
+023, 024, 027, 029, 037, 045, 047 and 052 give it after the tree in the flow's view
 (run 041 before the tree's repair), runs 030 and 031 on
 global-route parasitics, and run 025 the base's before the ECO's repair, with the flight
 SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1) and run 032's
 after its fourth (iteration 3). The overflow of runs 033, 035 and 036 is that
 of a global route of the placed database, before any tree. Run 040's TNS is
-sign-off's sum over the failing endpoints at ss.
+sign-off's sum over the failing endpoints at ss, as is run 048's.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
 run stage        source                       WNS (ns) TNS (ns) hold  overflow DRC     area (mm2) record
@@ -67,4 +67,9 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 045 clock tree   run 044 with repair          -1.12    -58      +0.04 not run  --      --         keep-out-release-run.rst
 046 clock tree   run 045, clock cells held    stopped  --       --    not run  --      --         keep-out-release-run.rst
 047 clock tree   run 046, owned cells held    -1.07    -52      +0.06 not run  --      --         keep-out-release-run.rst
+048 sign-off     e39bda3 clean clone          -4.50    -1,505   +0.02 11,023   85,958  --         release-v1.rst
+049 ECO          run 040's route, e39bda3     stopped  --       --    --       --      --         release-v1.rst
+050 detail route run 040's route, no change   --       --       --    --       74,807  --         release-v1.rst
+051 ECO          run 040's route, wires named stopped  --       --    --       --      --         release-v1.rst
+052 clock tree   run 048's placement, names   -1.07    -52      +0.06 not run  --      --         release-v1.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

@@ -2,19 +2,18 @@ name,figure,value
 suhail_mmu,bench_cycles,4424
 suhail_mmu,bench_hit_latency_cycles,4
 suhail_mmu,bench_lookups_per_kcycle,997
-suhail_mmu,cell_area_um2,636714
+suhail_mmu,cell_area_um2,696831
 suhail_mmu,core_area_um2,4.77534e+06
 suhail_mmu,die_area_um2,4.89313e+06
 suhail_mmu,excepted_endpoints,20712
 suhail_mmu,exceptions,12
-suhail_mmu,hold_slack_ns,-0.739921
+suhail_mmu,hold_slack_ns,0.021479
 suhail_mmu,max_delays_ns,12
 suhail_mmu,period_ns,12
-suhail_mmu,power_mw,135.146
-suhail_mmu,setup_slack_ns,-7.42973
+suhail_mmu,setup_slack_ns,-4.50237
 suhail_mmu,synth_cells,36913
 suhail_mmu,timed_endpoints,49317
-suhail_mmu,wire_length_um,8.4943e+06
+suhail_mmu,wire_length_um,9.27098e+06
 suhail_mmu_flight,bench_cycles,4424
 suhail_mmu_flight,bench_hit_latency_cycles,4
 suhail_mmu_flight,bench_lookups_per_kcycle,997
