@@ -24,13 +24,14 @@ Sign-off's verdict on the base is SIGNOFF FAIL: the final Verilog netlist
 cannot be read, because the flow's leaf-net clock balance gave 281 twin
 buffers and their output nets the same names, which a Verilog netlist
 declares in one scope. Every check that reads the netlist stopped on it
-(gatesim, equiv, rtl, structure, crossings, power, IR, and likely
-parasitics), and so did the scan shift and reset simulations. The flow on
-main names the nets apart since the commit after e39bda3; no whole run has
-been made on it. Of the checks that read only the layout, setup (-4.50 ns),
-routing, antenna, DRC, LVS, clocks, electrical and the mutants are open in
-signoff/pending, and hold now passes at every corner. The flight branch was
-stopped in its ECO, since its netlist carries the same names.
+(gatesim, equiv, rtl, structure, crossings, power, IR), and so did the scan
+shift and reset simulations; parasitics failed on the twins' nets, likely
+for the same reason. The flow on main names the nets apart since commit
+788b8fc; no whole run has been made on it. Of the other checks, setup
+(-4.50 ns), routing, antenna, DRC, LVS, clocks, electrical and the mutants
+are open in signoff/pending, and hold now passes at every corner. The
+flight branch was stopped in its ECO, since its netlist carries the same
+names.
 
 ## RTL freeze
 
