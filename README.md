@@ -197,11 +197,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs two groups
 side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
-database. On a clean clone of commit 8e11b8b, `make ci THREADS=6` passed
-all five steps in 28 minutes, with the mutation bar in signoff/pending,
-while a clock-tree run on 8 threads and run 040's flight ECO shared the
-machine (`.ci/run` calls it with 8 threads; on an idle machine it took 14
-minutes on commit b668745).
+database. On a clean clone of commit 40e4279, `.ci/run` (`make ci
+THREADS=8`) passed all five steps in 14 minutes, with the mutation bar in
+signoff/pending, on an otherwise idle machine.
 
 | target | what it does |
 |---|---|
@@ -251,4 +249,4 @@ clock tree with the twin nets named apart), run 040 (a clean clone of commit
 4744d33 through `make signoff`), run 028 (a clean clone of commit 341179c
 through `make signoff`, for the flight revision), run 032 (detailed-route
 iterations on run 031's route), run 022 (antenna diodes), and the
-continuous-integration run on a clean clone of commit 8e11b8b.
+continuous-integration run on a clean clone of commit 40e4279.
