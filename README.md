@@ -180,9 +180,10 @@ Open:
   passing and setup -15.05 ns, 3,594 transition misses, 9,945 DRC markers
   and 11,598 LVS faults at macro edges failing; signoff/pending holds no row
   for the flight configuration, so its misses read as failures. The flight
-  sign-off of run 040 was cut short when the machine's runs were stopped, after its ECO had
-  ended (9,854 s): antenna (1,710 nets) failed, and bench, equiv, coverage,
-  placement, frozen, grid, rtl, crossings and gatesim passed. Own checks of
+  sign-off of run 040 was cut short when the machine's runs were stopped,
+  after its ECO had ended (9,854 s): antenna (1,710 nets) failed, and bench,
+  equiv, coverage, placement, frozen, grid, rtl, crossings and gatesim
+  passed. Own checks of
   run 028: copy separation, regions, shared logic, outline, hold buffers
   (0.40%) and frozen cells pass; eco_changes, clock skew, voted bits and cut
   count fail. Scan shift and reset simulations of the flight netlist pass.
@@ -198,7 +199,7 @@ side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
 database. On a clean clone of commit 40e4279, `.ci/run` (`make ci
-THREADS=8`) passed all five steps in 14 minutes, with the mutation bar in
+THREADS=8`) passed all five steps in 13 minutes, with the mutation bar in
 signoff/pending, on an otherwise idle machine.
 
 | target | what it does |
