@@ -95,9 +95,10 @@ shared logic, outline (45.20%) and hold buffers (0.34%) pass; voted bits
 
 The flight branch's ECO on this base changed 232 added, 3,235 resized and 6
 moved cells (8,880 nets touched) and went on to its incremental global
-route. Its netlist carries the same twin names, so its sign-off run cannot
-read it either, and the branch was stopped before its sign-off run. No
-commit is tagged v1.0: the release run ended, but its netlist is unreadable.
+route. Its netlist would carry the same twin names, so its sign-off run could
+not read it either, and the branch was stopped in that global route. No
+commit is tagged v1.0: the base branch ended, but its netlist is unreadable,
+and the flight branch did not end.
 
 The fix names each twin's net ``<driver>_clock_cells_net`` and stops the
 flow (FLW-0082) if either name is taken.
