@@ -218,18 +218,22 @@ under 8% of cell area. We make it as an ECO on the base's routed database
 
 - It extracts the base's parasitics at both corners with sign-off's rules,
   then repairs transition and hold under the flight constraints and setup
-  last.
+  last. Setup is held where the base left it: on a base that meets setup
+  every endpoint is repaired to zero slack, and on one that misses it only
+  endpoints that fall below the base's worst slack are repaired, so that the
+  ECO does not take over the base's closure.
 - The clock nets are marked don't-touch, and the macros are fixed. The clock
   drivers and the refill flops keep their masters and get them back if the
   repair resized one (marking them stopped the resizer, RSZ-3006). Cells
   that the repair left alone are locked while the new and resized cells are
   legalized, and tie cells then keep a free site on each side.
-- Wires of every net whose pins changed or moved are destroyed and routed
-  again, followed by detailed routing, an antenna check and fill. Antennas
-  are not repaired in the ECO: jumper repair on a detailed route made no
-  progress in run 040's ECO. When the router stops while reading the wires
-  back (DRT-1010, in the ECOs of runs 025, 028, 040 and 049), every
-  signal wire is routed again from the guides.
+- Nets whose pins changed or moved are routed again globally, with the
+  flow's limit of eight rip-up passes. Then every signal wire is destroyed
+  and detailed-routed again from the guides, followed by an antenna check
+  and fill. A detailed route that kept the base's wires stopped on
+  non-orthogonal wires of the router's own making (DRT-1010, in the ECOs of
+  runs 025, 028, 040, 049 and 056). Antennas are not repaired in the ECO:
+  jumper repair on a detailed route made no progress in run 040's ECO.
 
 At most 4% of the base's cells may be added, resized or moved. The outline,
 pins, ports, clock tree and logic are held to the base's final database by

@@ -8,7 +8,6 @@ set out $::env(ECO_OUT)
 set_thread_count $::env(THREADS)
 
 set eco_hold_margin 0.03             ;# estimation error only, since the SDC now carries the 60 ps
-set eco_setup_margin 0.0
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # BASE DATABASE
@@ -40,6 +39,14 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -violators > $out/eco_slew_before.rpt
 
+# SETUP BOUND
+# The ECO keeps setup where the base left it. On a base that meets setup, every endpoint is held at zero slack. On a
+# base that misses it, only endpoints that the repair pushes below the base's worst slack are repaired: resizing
+# the base's own failing paths is the base's closure, and in run 048's ECO it was 2,400 of the 3,471 changed cells.
+set base_setup_wns [sta::worst_slack_cmd max]
+set eco_setup_margin [expr {min(0.0, $base_setup_wns)}]
+utl::info FLW 83 "base worst setup slack [format %.3f [sta::time_sta_ui $base_setup_wns]] ns; setup repaired below [format %.3f [sta::time_sta_ui $eco_setup_margin]] ns"
+
 # FROZEN CELLS
 # The clock network, the macros and the refill stages must not change. The resizer leaves a don't-touch net alone,
 # so every clock net is marked. Cells are not marked, since the resizer stops (RSZ-3006) on a net with a don't-touch
@@ -60,7 +67,7 @@ foreach net [$block getNets] {
 foreach group {refill_north refill_south} {
   foreach inst [[$block findGroup $group] getInsts] { dict set frozen_masters $inst [$inst getMaster] }
 }
-utl::info FLW 72 "[llength $frozen] clock nets marked, [dict size $frozen_masters] clock drivers and refill flops kept"
+utl::info FLW 86 "[llength $frozen] clock nets marked, [dict size $frozen_masters] clock drivers and refill flops kept"
 
 # BASE SNAPSHOT
 proc cell_state {inst} {
@@ -84,10 +91,12 @@ remove_fillers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+# Each global_route call sets the rip-up iterations, and without the option FastRoute takes 50: on this design's
+# overflow the incremental route of run 054's 2,603 touched nets was still in its maze passes after 25 minutes.
+global_route -start_incremental -congestion_iterations $congestion_iterations
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin [sta::time_sta_ui $eco_setup_margin]
+repair_timing -setup -setup_margin [sta::time_sta_ui $eco_setup_margin] -skip_buffer_removal
 assign_new_cells
 
 # The marks set above are taken off once repair is done, and frozen cells that the repair resized get their master
@@ -100,7 +109,7 @@ dict for {inst master} $frozen_masters {
     incr restored
   }
 }
-utl::info FLW 75 "$restored clock drivers and refill flops given their master back"
+utl::info FLW 89 "$restored clock drivers and refill flops given their master back"
 
 # LEGALIZATION
 # Cells the repair left alone are locked, so only new and resized cells move.
@@ -153,7 +162,7 @@ dict for {name state} $base_cells {
   }
 }
 close $list
-utl::info FLW 73 "changed cells: $counts"
+utl::info FLW 87 "changed cells: $counts"
 
 # TOUCHED NETS
 # The router keeps old wires on a net whose pins changed or moved, so those wires are destroyed and routed again.
@@ -178,28 +187,27 @@ foreach net [dict values $touched] {
     incr destroyed
   }
 }
-utl::info FLW 74 "[dict size $touched] nets touched, $destroyed routed wires destroyed"
-global_route -end_incremental -allow_congestion
+utl::info FLW 88 "[dict size $touched] nets touched, $destroyed routed wires destroyed"
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # DETAILED ROUTE AND ANTENNAS
-# The router keeps the base's wires on untouched nets and routes the touched ones from the guides. Reading the wires
-# back after the ECO's edits, it reports non-orthogonal wires and stops (DRT-1010: 130 on 99 nets in run 049's ECO,
-# with no antenna repair before it; none when run 050 routed the base's own wires again). Every signal wire is then
-# destroyed and routed again from the guides. Destroying only the nets that it names did not serve: each new start
-# named others (98, then 29, then more in run 051), and each start costs the router's pin access again. Antennas are
-# checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five
-# iterations in run 040's ECO (GRT-0121: one iteration only with that source).
-proc eco_detailed_route {} {
-  global out droute_iterations block
-  if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1} message]} {
-    utl::warn FLW 76 "incremental detailed route stopped: $message; every signal wire is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+# Every signal wire is destroyed and routed again from the guides. The router, started on the base's wires with the
+# touched nets destroyed, stopped in its first iteration on non-orthogonal wires (DRT-1010) in every ECO run so far:
+# 130 on 99 nets in run 049 with no antenna repair, and 121 in run 056, where every wire left in the database before
+# the router started was decoded and none had such a segment, so the router makes them itself. Destroying only the
+# nets that it names did not serve (98, then 29, then more in run 051), and each failed start cost the router's pin
+# access (8 min 50 s in run 056). Run 050 routed the base's own wires again without the error. Antennas are checked,
+# not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five iterations in
+# run 040's ECO (GRT-0121: one iteration only with that source).
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-eco_detailed_route
+utl::info FLW 85 "$rerouted signal wires destroyed and routed again from the guides"
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 check_antennas -report_file $out/eco_antenna.rpt
 
 # FILL
