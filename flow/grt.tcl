@@ -37,13 +37,14 @@ global_route -congestion_report_file $out/grt_congestion.rpt -congestion_iterati
 # slew), and setup read -5.695 ns against -1.127 after the tree. Transition, capacitance, setup and hold are
 # repaired again on the routed estimate, each repair followed by legalization and an incremental route of the
 # nets it changed. On run 028's tree this brought those figures to -1.567 ns and hold from -0.306 to +0.026 ns,
-# and the stage from 19 to 69 minutes (run 030).
+# and the stage from 19 to 69 minutes (run 030). Each global_route call sets the rip-up passes, and without the
+# option FastRoute takes 50, so the incremental routes get the same limit as the first.
 proc legalize_and_reroute {} {
-  global_route -start_incremental
+  global_route -start_incremental -congestion_iterations $::congestion_iterations
   assign_new_cells
   detailed_placement -max_displacement {1500 300}
   space_tie_cells
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations $::congestion_iterations
 }
 estimate_parasitics -global_routing
 repair_design
