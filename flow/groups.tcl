@@ -269,7 +269,7 @@ proc root_name {port} {
 
 proc split_net {port owner} {
   set net [[ord::get_db_block] findNet "[root_name $port]_$owner"]
-  if {$net eq "NULL"} { utl::error FLW 60 "no root net of $port for $owner" }
+  if {$net eq "NULL"} { utl::error FLW 90 "no root net of $port for $owner" }
   return $net
 }
 
@@ -281,7 +281,7 @@ proc split_port {port master_name owners} {
   foreach owner $owners { dict set loads $owner {} }
   foreach iterm [$port_net getITerms] {
     set owner [port_owner [$iterm getInst]]
-    if {![dict exists $loads $owner]} { utl::error FLW 62 "$port has a load in $owner, which has no root" }
+    if {![dict exists $loads $owner]} { utl::error FLW 92 "$port has a load in $owner, which has no root" }
     dict lappend loads $owner $iterm
   }
   foreach owner [dict keys $loads] {
@@ -294,7 +294,7 @@ proc split_port {port master_name owners} {
     [$root findITerm A] connect $port_net
     [$root findITerm X] connect $net
     mark_top_level $root
-    utl::info FLW 61 "$port root for $owner: [llength [dict get $loads $owner]] loads"
+    utl::info FLW 91 "$port root for $owner: [llength [dict get $loads $owner]] loads"
   }
   $port_net setDoNotTouch 1
 }

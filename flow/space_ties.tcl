@@ -112,7 +112,7 @@ proc space_tie_cells {{tie_master sky130_fd_sc_hd__conb_1} {search_rows 40}} {
     dict set taken $y [lsort -integer -index 0 [concat [dict get $taken $y] [list [list $x [expr {$x + $width}] $inst]]]]
     incr moved
   }
-  utl::info FLW 80 "$moved tie cells moved to a free site on each side, [llength $stuck] without room [lrange $stuck 0 4]"
+  utl::info FLW 93 "$moved tie cells moved to a free site on each side, [llength $stuck] without room [lrange $stuck 0 4]"
   return [llength $stuck]
 }
 
