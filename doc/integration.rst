@@ -231,8 +231,9 @@ under 8% of cell area. We make it as an ECO on the base's routed database
   flow's limit of eight rip-up passes. Then every signal wire is destroyed
   and detailed-routed again from the guides, followed by an antenna check
   and fill. A detailed route that kept the base's wires stopped on
-  non-orthogonal wires of the router's own making (DRT-1010, in the ECOs of
-  runs 025, 028, 040, 049 and 056). Antennas are not repaired in the ECO:
+  non-orthogonal wires (DRT-1010, in the ECOs of runs 025, 028, 040, 049
+  and 056) that a decode of the database's wires before the route did not
+  find. Antennas are not repaired in the ECO:
   jumper repair on a detailed route made no progress in run 040's ECO.
 
 At most 4% of the base's cells may be added, resized or moved. The outline,

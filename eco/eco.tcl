@@ -193,8 +193,8 @@ global_route -end_incremental -allow_congestion -congestion_iterations $congesti
 # DETAILED ROUTE AND ANTENNAS
 # Every signal wire is destroyed and routed again from the guides. The router, started on the base's wires with the
 # touched nets destroyed, stopped in its first iteration on non-orthogonal wires (DRT-1010) in every ECO run so far:
-# 130 on 99 nets in run 049 with no antenna repair, and 121 in run 056, where every wire left in the database before
-# the router started was decoded and none had such a segment, so the router makes them itself. Destroying only the
+# 130 on 99 nets in run 049 with no antenna repair, and 121 in run 056, where a decode of every wire left in the
+# database before the router started found no such segment (a decode never tried on a bad input). Destroying only the
 # nets that it names did not serve (98, then 29, then more in run 051), and each failed start cost the router's pin
 # access (8 min 50 s in run 056). Run 050 routed the base's own wires again without the error. Antennas are checked,
 # not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five iterations in
