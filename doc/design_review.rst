@@ -719,3 +719,25 @@ status names the run that covers the fix.
        stops (FLW-0082) if the twin's or the net's name is taken.
      - run 048 (the failure); run 052 (the tree with the fix on run 048's
        placement, its netlist read back by Yosys; see runs/release-v1.rst)
+   * - 67
+     - The flight ECO repaired setup to zero slack on a base that misses
+       setup by 4.5 ns, so it took over the base's closure: 2,400 of its
+       3,471 changed cells on run 048's base, 6.20% against the flight's
+       limit of 4%.
+     - major
+     - The ECO repairs setup only below the base's worst slack when the
+       base misses setup, and to zero when it meets it (FLW-0083).
+     - run 054 (952 changed cells on run 048's base); run 053 (953, 1.70%,
+       by the own check eco_changes in runs/release-053.rst)
+   * - 68
+     - Every incremental ``global_route`` call took FastRoute's default of
+       50 rip-up passes, since the option is set on each call, and on this
+       design's overflow the ECO's incremental route ran for more than
+       half an hour (runs 049, 054). The flow's global-route stage makes
+       the same two calls after each repair.
+     - major
+     - The ECO and the global-route stage pass the flow's limit of eight
+       to both calls.
+     - run 056 (the ECO's incremental route in 51 s); run 053 (the ECO in
+       2,387 s in all); run 057 (the stage, stopped in setup repair); no
+       whole global-route stage has run with the change

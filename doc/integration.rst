@@ -12,9 +12,14 @@ full flow. The flight revision is an ECO on the routed base that meets the
 flight stepping's tighter hold and transition limits, with the same outline,
 pins, macros, clock tree and function.
 
-No revision is routed clean or signed off yet. The base's last detailed route
-(run 009) left 566,145 violations, and the frozen RTL has been taken to global
-routing only (run 010). The flight ECO has not been run on a routed base.
+No revision is routed clean or signed off yet. Release 1.0 (run 053,
+``make signoff`` of commit e897b0b from a clean clone) is the best routed
+pair: the base's detailed route is the router's initial iteration over a
+global route that overflows by 11,023, with 85,948 violations of the
+router's own, and sign-off fails its setup (-4.50 ns), routing, antenna,
+DRC, LVS, clock and electrical checks; the flight's the same, with setup
+at -4.37 ns. Both netlists pass sign-off's netlist checks, and hold passes
+at every corner in both.
 Every figure below comes from the constraints and limits that the block is
 built to, unless a run is named.
 
@@ -186,22 +191,22 @@ clock-to-output.
 ======================== =================================================== ============
 file                     source                                              status
 ======================== =================================================== ============
-``suhail_mmu.gds``       the revision's GDS, streamed from its final DEF     run 024 (base)
-``suhail_mmu.v``         netlist of the final database, with scan chains     run 024 (base)
+``suhail_mmu.gds``       the revision's GDS, streamed from its final DEF     run 053 (both)
+``suhail_mmu.v``         netlist of the final database, with scan chains     run 053 (both)
                          and clock tree
-``suhail_mmu.lef``       abstract of the final database with pins and        run 024 (base)
+``suhail_mmu.lef``       abstract of the final database with pins and        run 053 (both)
                          blockages, written in the slow session
-``suhail_mmu_slow.lib``  timing model at ss (1.60 V, 100 C), func mode       run 024 (base)
-``suhail_mmu_fast.lib``  timing model at ff (1.95 V, -40 C), func mode       run 024 (base)
-``suhail_mmu_slow.spef`` extracted with the maximum RC rules                 run 024 (base)
-``suhail_mmu_fast.spef`` extracted with the minimum RC rules                 run 024 (base)
-``suhail_mmu_MODE.sdc``  each mode's constraints as read on the slow SPEF,   run 024 (base)
+``suhail_mmu_slow.lib``  timing model at ss (1.60 V, 100 C), func mode       run 053 (both)
+``suhail_mmu_fast.lib``  timing model at ff (1.95 V, -40 C), func mode       run 053 (both)
+``suhail_mmu_slow.spef`` extracted with the maximum RC rules                 run 053 (both)
+``suhail_mmu_fast.spef`` extracted with the minimum RC rules                 run 053 (both)
+``suhail_mmu_MODE.sdc``  each mode's constraints as read on the slow SPEF,   run 053 (both)
                          with port budgets against a fixed reference pin
 ======================== =================================================== ============
 
-The views of run 024 were written by ``flow/views.tcl`` from a database of
-the RTL one revision before the freeze, whose route is not clean, to try the
-scripts (slow session 165 s, fast 153 s); they are not a hand-off.
+The views of run 053 were written by ``flow/views.tcl`` from the final
+databases of both revisions, whose routes are not clean; they are the
+release's views, not a clean hand-off.
 
 The block's own constraints take the mean clock arrival from a procedure
 installed on the build machine. The hand-off SDC is written out after it has
@@ -251,16 +256,21 @@ and resized cells.
 Open items
 ----------
 
-- No revision is routed clean, and neither has passed sign-off. The frozen
-  RTL's global route overflows by 72,728 after the tree (run 023), and no
-  detailed route of it exists; the base's sign-off items (routing, antennas,
-  slack, transitions, clock skew, LVS and DRC) date from run 009.
-- The flight ECO has run on run 024's route (run 025), a database of the
-  RTL before the freeze with an unclean route; its figures are in that
-  run's record.
-- Clock latency at the flops is 5.80 to 6.99 ns across the copies on run
-  023's global-route database, with 1.195 ns between copies.
+- No revision is routed clean, and neither has passed sign-off. In run 053
+  the base's global route overflows by 11,023 after the tree, 4,430 of it
+  along the two stripe cuts, which the vote fabric fills (75.9% and 73.5%
+  of their tracks against 70%); every failing layout check follows from
+  the detailed router's shorts and the global route's detours. The
+  figures and causes stand in signoff/pending and runs/release-053.rst.
+- The flight ECO of run 053 changed 1.70% of the instances and held every
+  frozen cell, but its full reroute leaves 1,862 pins over its 1.0 ns
+  transition limit at ss, a recovery miss of -0.195 ns on five reset
+  endpoints, and clock skew between copies of 0.264 ns by the own check.
+- Clock latency at the flops is 5.86 to 6.11 ns across the copies on run
+  053's final base database, and the own check reads 0.232 ns of skew
+  between copies; sign-off's
+  port skew is 0.566 ns against 0.5, with copy 2's queue entry registers
+  latest.
 - The timing models are written from the func SDC, whose
   ``set_driving_cell`` on the clock ports counts into every arc of the model.
-- IR drop has not been analysed with met4 straps at 108.56 um (0.05% at
-  sign-off in run 009 with straps every 27.14 um).
+- Static IR drop is 0.209% in run 053's base with met4 straps at 217.12 um.

@@ -15,7 +15,8 @@ SDC on extracted parasitics. The DRC column counts the detailed router's own
 violations, run 018's after its second iteration (iteration 1) and run 032's
 after its fourth (iteration 3). The overflow of runs 033, 035 and 036 is that
 of a global route of the placed database, before any tree. Run 040's TNS is
-sign-off's sum over the failing endpoints at ss, as is run 048's. Run 056's
+sign-off's sum over the failing endpoints at ss, as are run 048's and run
+053's (both revisions). Run 056's
 slack is the ECO's own report after its route, on placement parasitics.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
@@ -73,6 +74,8 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 050 detail route run 040's route, no change   --       --       --    --       74,807  --         release-v1.rst
 051 ECO          run 040's route, wires named stopped  --       --    --       --      --         release-v1.rst
 052 clock tree   run 048's placement, names   -1.07    -52      +0.06 not run  --      --         release-v1.rst
+053 sign-off     e897b0b clean clone          -4.50    -1,505   +0.02 11,023   85,948  --         release-053.rst
+053 flight ECO   run 053's base, e897b0b      -4.37    -2,791   +0.02 --       89,013  --         release-053.rst
 054 ECO          run 048's route, setup bound stopped  --       --    --       --      --         eco-speed.rst
 055 ECO          as 054, with a wire scan     stopped  --       --    --       --      --         eco-speed.rst
 056 ECO          as 055, 8 rip-up passes      -3.03    -155     +0.04 --       89,399  --         eco-speed.rst

@@ -32,7 +32,7 @@ detailed route                 1,692 s; 85,948 violations of its
 finishing                      98 s
 ============================== ===================================
 
-The flow to GDS took 3 h 26 min, 19 minutes more than run 048's on the same
+The flow to GDS took 3 h 23 min, 16 minutes more than run 048's on the same
 inputs: runs 054 to 057 shared the machine during the clock tree and the
 first quarter hour of the global route. Every figure of the flow equals run
 048's, down to the cut counts (4,496 and 4,286 nets, 2,359 and 2,071 of the
@@ -96,3 +96,76 @@ destroyed and routed again: pin access 5 min 8 s, the initial iteration
 nets. New cells join the group of the copy that they drive and were moved
 into its fence, the farthest by 852 um (FLW-0021), and the flight's worst
 transition misses are on such buffers.
+
+Flight sign-off
+---------------
+
+Sign-off's verdict on the flight is SIGNOFF FAIL (not signed off), since
+signoff/pending held no row for the flight configuration when the run
+started: 22 checks pass, among them equiv and rtl (the flight netlist
+against the ECO's and against the frozen RTL), frozen (outline, pins, ports,
+clock tree and logic against the base's final database), gatesim,
+structure, crossings, parasitics, power (143.9 mW) and IR (0.210%); mutants,
+routing, antenna, drc, lvs, slack, clocks and electrical fail. Rows for them
+were added after the run.
+
+=============================== ===================================
+figure                          flight of run 053 (sign-off)
+=============================== ===================================
+setup at ss, func and capture   -4.370 ns (1,803 of 11,115 endpoints,
+                                TNS -2,791 ns), from the miss port
+                                1 input into copy 2's slot vote
+output setup at ss              -1.758 ns (31 of 370)
+recovery at ss                  -0.195 ns (5 of 4,962), copy 0's
+                                core reset synchronizer into copy 2's
+                                queue-entry vote counters
+hold at ff, tt, ss (60 ps)      +0.023, +0.059, +0.188 ns (passes)
+transition misses (1.0 ns)      1,862 at ss (worst 6.75 ns), 406 at
+                                tt, 145 at ff
+capacitance misses              36 at ss, 8 at tt, 2 at ff
+clock slew at tt                494 ps on 237 of 5,379 pins
+port skew at ss                 0.538 ns (22 of 1,789)
+router violations, shorts       26,935; 36,552 shorts in the trace
+antenna                         1,621 nets
+DRC                             9,079 markers (m1.2 5,012, m3.2
+                                1,352, m1.7 1,331, m2.2 1,093, ct.2
+                                135, m2.7 84, m4.2 31, 11 rules with
+                                fewer, one npc.2 among them)
+LVS                             3 faults at macro edges, 1,699 shorts
+placed cells                    56,128
+=============================== ===================================
+
+The flight's own checks: instances changed 1.70% against 4% (150 added, 801
+resized, 2 moved against 55,984 base cells; sign-off's frozen check counts
+150 added, 801 resized and 483 moved, a resized cell that also moved in
+both, and 32,773 nets routed again), frozen cells (0 of 294 macros
+and refill flops differ), hold buffers 0.36% against 8%, copy separation,
+regions, shared logic and outline pass; clock skew between copies fails at
+0.264 ns against 0.25 ns, since every clock wire was routed again (copy 0's
+latest flop moved from 6.113 to 6.146 ns), and voted bits and cut count fail
+as in the base.
+
+Against run 028's flight (the last whose flight branch ended): transition
+misses fell from 3,594 to 1,862, the worst from 22.62 to 6.75 ns, DRC from
+9,945 to 9,079 markers and LVS macro-edge faults from 11,598 to 3, and the
+change count from 6.79% to 1.70%. The worst transition misses are on
+buffers that the repair added and that were moved into their copy's fence
+(``load_slew36633``, ``wire36642``), and on nets the full reroute detoured.
+
+Branches, views and the tag
+---------------------------
+
+The GDS of the base was written at 02:47, 3 h 23 min after the start. The
+base's branch (sign-off run 56 minutes with drc the longest check, own checks,
+scan shift, reset simulation and views) ended at 03:56. The flight's branch
+(ECO 2,387 s, its GDS, its sign-off run 56 minutes, own checks, scan shift and
+reset simulations, views) ended at 04:35, so the whole run took
+5 h 11 min. ``make signoff`` exits non-zero, as it lists the steps that
+failed: the base's and the flight's own checks (voted bits and cut count,
+and the flight's clock skew) and the flight's sign-off run. The views of
+both revisions (GDS, netlist, LEF, Liberty and SPEF at each corner in a
+session of its own, and SDC for each mode) were written to build/views.
+
+``runs/signoff.csv`` holds the figures that both sign-off runs wrote with
+``--record``. Commit e897b0b is tagged v1.0: the release is run 053's, and it
+is not signed off.
