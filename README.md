@@ -180,9 +180,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs two groups
 side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
-database. On a clean clone of commit a10881b, `.ci/run` (`make ci
-THREADS=8`) passed all five steps in 16 minutes, with the mutation bar in
-signoff/pending, while run 053's sign-off runs shared the machine.
+database. On a clean clone of commit 1a684af, `.ci/run` (`make ci
+THREADS=8`) passed all five steps in 13 minutes, with the mutation bar in
+signoff/pending, on an otherwise idle machine.
 
 | target | what it does |
 |---|---|
@@ -232,4 +232,4 @@ setup bound and run time, runs/eco-speed.rst), run 040 (a clean clone of
 commit 4744d33 through `make signoff`, for the port skew before the leaf
 balance), run 032 (detailed-route iterations on run 031's route), run 022
 (antenna diodes), and the continuous-integration run on a clean clone of
-commit a10881b.
+commit 1a684af.
