@@ -3,11 +3,16 @@ source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/groups.tcl
 source flow/space_ties.tcl
+source flow/detours.tcl
+source flow/antenna_diodes.tcl
 # The tree exists, so the port budgets follow its mean arrival, as in sign-off.
 set ::clock_tree_built 1
 open_stage $out/cts.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# MACRO DETOURS
+add_macro_detours $detour_buffer $detour_clearance
 
 # GLOBAL ROUTE
 # The same adjustment holds in the cell-free gaps between the stripes. A region adjustment of 0.05 on met2 there,
@@ -41,12 +46,19 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns $::grt_setup_repair_tns
 repair_timing -hold -hold_margin $::grt_hold_margin
 legalize_and_reroute
+# Repair buffers on long nets can stand beyond a macro from their loads as well.
+global_route -start_incremental -congestion_iterations $congestion_iterations
+add_macro_detours $detour_buffer $detour_clearance
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # ANTENNAS
-# Jumpers only: diodes beside pins in the crowded copy fences could not be legalized (DPL-0036 on 23 of them).
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -jumper_only -allow_congestion
-check_antennas
+add_antenna_diodes $antenna_diode $antenna_rounds
 estimate_parasitics -global_routing
+
+# ROUTES THROUGH MACROS
+# Reported, not repaired: an incremental route of such a net alone returned the same route (run 067's trials).
+set through [guides_in_macros $through_depth]
+utl::info FLW 95 "[llength $through] nets routed deeper than $through_depth um into a macro[join [lmap net $through {string cat { } [$net getName]}] {}]"
 
 # REPORTS
 report_worst_slack -max -digits 3
