@@ -88,7 +88,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.hash $(FLOW_OUT)/place.odb
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
 
 $(FLOW_OUT)/grt.hash: $(FLOW_OUT)/cts.odb FORCE
-	$(call hash_inputs,grt,$(FLOW_OUT)/cts.odb $(SETUP) flow/settings/floorplan.tcl flow/settings/route.tcl flow/grt.tcl flow/groups.tcl flow/space_ties.tcl flow/image.tcl flow/image.py)
+	$(call hash_inputs,grt,$(FLOW_OUT)/cts.odb $(SETUP) flow/settings/floorplan.tcl flow/settings/route.tcl flow/grt.tcl flow/detours.tcl flow/antenna_diodes.tcl flow/groups.tcl flow/space_ties.tcl flow/image.tcl flow/image.py)
 
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.hash $(FLOW_OUT)/cts.odb
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,grt)
