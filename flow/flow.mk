@@ -96,7 +96,7 @@ $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.hash $(FLOW_OUT)/cts.odb
 	  klayout -zz -r flow/image.py || { rm -f $@; exit 1; }
 
 $(FLOW_OUT)/route.hash: $(FLOW_OUT)/grt.odb FORCE
-	$(call hash_inputs,route,$(FLOW_OUT)/grt.odb $(SETUP) flow/settings/route.tcl flow/settings/detail_route.tcl flow/route.tcl)
+	$(call hash_inputs,route,$(FLOW_OUT)/grt.odb $(SETUP) flow/settings/route.tcl flow/settings/detail_route.tcl flow/route.tcl flow/detours.tcl flow/box_guides.tcl flow/groups.tcl)
 
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.hash $(FLOW_OUT)/grt.odb
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)

@@ -2,11 +2,16 @@ source flow/setup.tcl
 source flow/settings/route.tcl
 source flow/settings/detail_route.tcl
 source flow/groups.tcl
+source flow/detours.tcl
+source flow/box_guides.tcl
 # The tree exists, so the port budgets follow its mean arrival, as in sign-off.
 set ::clock_tree_built 1
 open_stage $out/grt.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# ROUTES THROUGH MACROS
+box_guides_through_macros $through_depth
 
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
