@@ -42,14 +42,15 @@ proc legalize_and_reroute {} {
 estimate_parasitics -global_routing
 repair_design
 legalize_and_reroute
+# Repair buffers on long nets can stand beyond a macro from their loads as well. Their repeaters come ahead of
+# timing repair, which can then size them: added after it, one buf_4 on a critical net cost 0.84 ns (run 068).
+global_route -start_incremental -congestion_iterations $congestion_iterations
+add_macro_detours $detour_buffer $detour_clearance
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns $::grt_setup_repair_tns
 repair_timing -hold -hold_margin $::grt_hold_margin
 legalize_and_reroute
-# Repair buffers on long nets can stand beyond a macro from their loads as well.
-global_route -start_incremental -congestion_iterations $congestion_iterations
-add_macro_detours $detour_buffer $detour_clearance
-global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # ANTENNAS
 add_antenna_diodes $antenna_diode $antenna_rounds
