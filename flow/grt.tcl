@@ -57,7 +57,8 @@ add_antenna_diodes $antenna_diode $antenna_rounds
 estimate_parasitics -global_routing
 
 # ROUTES THROUGH MACROS
-# Reported, not repaired: an incremental route of such a net alone returned the same route (run 067's trials).
+# Named here, and given new guides by the route stage (flow/box_guides.tcl): an incremental global route of such
+# a net alone returned the same route (run 067).
 set through [guides_in_macros $through_depth]
 utl::info FLW 95 "[llength $through] nets routed deeper than $through_depth um into a macro[join [lmap net $through {string cat { } [$net getName]}] {}]"
 
