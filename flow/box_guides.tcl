@@ -1,41 +1,148 @@
 # BOX GUIDES
 # A net that the global route leaves through a macro, such as one that it takes from a crowded stripe through an
-# SRAM to the die's edge and back, gets in place of its guides above li1 one box over its pins on each routing
-# layer, when that box clears every macro; the detailed router then finds its way inside the box. Run 067 tried
-# this on one such net: the router's first two iterations routed it clean of the macro, with one short to a
-# neighbour in the stripe, as elsewhere in a crowded area. Needs flow/detours.tcl.
+# SRAM to the die's edge and back, gets new guides above its pins: one box over all its pins on each routing
+# layer when that box clears every macro, or else, for each branch of a spanning tree of its pins, one of the two
+# L-shaped paths that clears every macro, or the shortest U round a macro's end, three global-routing cells wide
+# where there is room. The guides that
+# reach its pins stay. The detailed router then finds its way inside them. Run 067 tried the box on one such net:
+# the router's first two iterations routed it clean of the macro, with one short to a neighbour in the stripe,
+# as elsewhere in a crowded area. A box may overlap a macro by one global-routing cell, as a pin's cell at the
+# macro's edge does. Needs flow/detours.tcl.
 #   box_guides_through_macros depth   such nets' guides replaced, returns how many
+
+proc box_clears_macros {box spans margin} {
+  lassign $box x0 y0 x1 y1
+  foreach span $spans {
+    lassign $span name mx0 my0 mx1 my1
+    if {$x1 > $mx0 + $margin && $x0 < $mx1 - $margin && $y1 > $my0 + $margin && $y0 < $my1 - $margin} { return 0 }
+  }
+  return 1
+}
+
+# Two pins' cells joined by an L: the first leg runs along the first pin's row or column.
+proc l_path {p q horizontal_first} {
+  lassign $p px0 py0 px1 py1
+  lassign $q qx0 qy0 qx1 qy1
+  if {$horizontal_first} {
+    return [list [list [expr {min($px0, $qx0)}] $py0 [expr {max($px1, $qx1)}] $py1] \
+                 [list $qx0 [expr {min($py0, $qy0)}] $qx1 [expr {max($py1, $qy1)}]]]
+  }
+  return [list [list $px0 [expr {min($py0, $qy0)}] $px1 [expr {max($py1, $qy1)}]] \
+               [list [expr {min($px0, $qx0)}] $qy0 [expr {max($px1, $qx1)}] $qy1]]
+}
+
+# Two pins' cells joined through the line x = w (axis x) or y = w (axis y), one cell wide.
+proc u_path {p q axis w gcell} {
+  lassign $p px0 py0 px1 py1
+  lassign $q qx0 qy0 qx1 qy1
+  set w1 [expr {$w + $gcell}]
+  if {$axis eq "x"} {
+    return [list [list [expr {min($px0, $w)}] $py0 [expr {max($px1, $w1)}] $py1] \
+                 [list $w [expr {min($py0, $qy0)}] $w1 [expr {max($py1, $qy1)}]] \
+                 [list [expr {min($qx0, $w)}] $qy0 [expr {max($qx1, $w1)}] $qy1]]
+  }
+  return [list [list $px0 [expr {min($py0, $w)}] $px1 [expr {max($py1, $w1)}]] \
+               [list [expr {min($px0, $qx0)}] $w [expr {max($px1, $qx1)}] $w1] \
+               [list $qx0 [expr {min($qy0, $w)}] $qx1 [expr {max($qy1, $w1)}]]]
+}
+
+proc centre_distance {p q} {
+  lassign $p px0 py0 px1 py1
+  lassign $q qx0 qy0 qx1 qy1
+  expr {abs(($px0 + $px1) - ($qx0 + $qx1)) / 2 + abs(($py0 + $py1) - ($qy0 + $qy1)) / 2}
+}
+
+# Boxes that join every pin cell without crossing a macro, or an empty list.
+proc clear_guide_boxes {pins spans gcell} {
+  set x0 1e15; set y0 1e15; set x1 -1e15; set y1 -1e15
+  foreach p $pins {
+    lassign $p a b c d
+    set x0 [expr {min($x0, $a)}]; set y0 [expr {min($y0, $b)}]
+    set x1 [expr {max($x1, $c)}]; set y1 [expr {max($y1, $d)}]
+  }
+  set whole [list [expr {wide($x0)}] [expr {wide($y0)}] [expr {wide($x1)}] [expr {wide($y1)}]]
+  if {[box_clears_macros $whole $spans $gcell]} { return [list $whole] }
+  # Prim's tree over the pin cells, each branch an L that clears the macros.
+  set boxes {}
+  set joined [list [lindex $pins 0]]
+  set left [lrange $pins 1 end]
+  while {[llength $left]} {
+    set best ""
+    foreach q $left {
+      foreach p $joined {
+        set d [centre_distance $p $q]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $p $q] }
+      }
+    }
+    lassign $best d p q
+    set path {}
+    foreach horizontal_first {1 0} {
+      set legs [l_path $p $q $horizontal_first]
+      set clear 1
+      foreach leg $legs { if {![box_clears_macros $leg $spans $gcell]} { set clear 0 } }
+      if {$clear} { set path $legs; break }
+    }
+    # Else the shortest U round a macro's end: out along one pin's row or column to a line two cells past the
+    # macro, along that line, and back along the other pin's.
+    if {![llength $path]} {
+      set shortest ""
+      foreach span $spans {
+        lassign $span name mx0 my0 mx1 my1
+        foreach {axis w} [list x [expr {$mx0 - 3 * $gcell}] x [expr {$mx1 + 2 * $gcell}] \
+                               y [expr {$my0 - 3 * $gcell}] y [expr {$my1 + 2 * $gcell}]] {
+          set w [expr {$w / $gcell * $gcell}]
+          set legs [u_path $p $q $axis $w $gcell]
+          set clear 1
+          foreach leg $legs { if {![box_clears_macros $leg $spans $gcell]} { set clear 0 } }
+          if {!$clear} continue
+          set length 0
+          foreach leg $legs { lassign $leg a b c d; set length [expr {$length + ($c - $a) + ($d - $b)}] }
+          if {$shortest eq "" || $length < $shortest} { set shortest $length; set path $legs }
+        }
+      }
+    }
+    if {![llength $path]} { return {} }
+    foreach leg $path {
+      lassign $leg a b c d
+      set wide [list [expr {$a - $gcell}] [expr {$b - $gcell}] [expr {$c + $gcell}] [expr {$d + $gcell}]]
+      lappend boxes [expr {[box_clears_macros $wide $spans $gcell] ? $wide : $leg}]
+    }
+    lappend joined $q
+    set left [lsearch -all -inline -not -exact $left $q]
+  }
+  return $boxes
+}
+
 proc box_guides_through_macros {depth_um} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  set gcell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
   set spans [macro_spans]
   set boxed 0
   foreach net [guides_in_macros $depth_um] {
-    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    set pins {}
     foreach g [$net getGuides] {
       if {![$g isConnectedToTerm]} continue
       set b [$g getBox]
-      set x0 [expr {min($x0, [$b xMin])}]; set y0 [expr {min($y0, [$b yMin])}]
-      set x1 [expr {max($x1, [$b xMax])}]; set y1 [expr {max($y1, [$b yMax])}]
+      lappend pins [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
     }
-    set clear 1
-    foreach span $spans {
-      lassign $span name mx0 my0 mx1 my1
-      if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} { set clear 0 }
-    }
-    if {!$clear} { utl::warn FLW 96 "[$net getName]: its pins' box meets a macro, guides kept"; continue }
+    set pins [lsort -unique $pins]
+    set boxes [clear_guide_boxes $pins $spans $gcell]
+    if {![llength $boxes]} { utl::warn FLW 96 "[$net getName]: no box or L-shaped path clears the macros, guides kept"; continue }
     foreach g [$net getGuides] {
-      if {[[$g getLayer] getName] eq "li1"} continue
-      odb::dbGuide_destroy $g
+      if {![$g isConnectedToTerm]} { odb::dbGuide_destroy $g }
     }
-    set below [$tech findLayer li1]
-    foreach name {met1 met2 met3 met4} {
-      set layer [$tech findLayer $name]
-      odb::dbGuide_create $net $layer $below [odb::new_Rect [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]] 0
-      set below $layer
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set below [$tech findLayer li1]
+      foreach name {met1 met2 met3 met4} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $below [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        set below $layer
+      }
     }
     incr boxed
-    utl::info FLW 97 "[$net getName]: guides replaced by the box ([expr {$x0/1000.}], [expr {$y0/1000.}]) - ([expr {$x1/1000.}], [expr {$y1/1000.}])"
+    utl::info FLW 97 "[$net getName]: guides replaced by [llength $boxes] boxes clear of the macros"
   }
   return $boxed
 }
