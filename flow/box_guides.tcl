@@ -128,7 +128,7 @@ proc box_guides_through_macros {depth_um} {
     }
     set pins [lsort -unique $pins]
     set boxes [clear_guide_boxes $pins $spans $gcell]
-    if {![llength $boxes]} { utl::warn FLW 96 "[$net getName]: no box or L-shaped path clears the macros, guides kept"; continue }
+    if {![llength $boxes]} { utl::warn FLW 114 "[$net getName]: no box or L-shaped path clears the macros, guides kept"; continue }
     foreach g [$net getGuides] {
       if {![$g isConnectedToTerm]} { odb::dbGuide_destroy $g }
     }
@@ -142,7 +142,7 @@ proc box_guides_through_macros {depth_um} {
       }
     }
     incr boxed
-    utl::info FLW 97 "[$net getName]: guides replaced by [llength $boxes] boxes clear of the macros"
+    utl::info FLW 115 "[$net getName]: guides replaced by [llength $boxes] boxes clear of the macros"
   }
   return $boxed
 }
