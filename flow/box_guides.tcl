@@ -9,6 +9,7 @@
 # as elsewhere in a crowded area. A box may overlap a macro by one global-routing cell, as a pin's cell at the
 # macro's edge does. Needs flow/detours.tcl.
 #   box_guides_through_macros depth   such nets' guides replaced, returns how many
+#   box_guides_detoured ratio extra   the same for nets whose global route is much longer than their pins' box
 
 proc box_clears_macros {box spans margin} {
   lassign $box x0 y0 x1 y1
@@ -113,36 +114,88 @@ proc clear_guide_boxes {pins spans gcell} {
   return $boxes
 }
 
+# New guides for one net: the pins' cells are read from the guides that reach its pins, which stay.
+proc replace_guides {net spans gcell} {
+  set tech [[ord::get_db] getTech]
+  set pins {}
+  foreach g [$net getGuides] {
+    if {![$g isConnectedToTerm]} continue
+    set b [$g getBox]
+    lappend pins [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] < 2} { return 0 }
+  set boxes [clear_guide_boxes $pins $spans $gcell]
+  if {![llength $boxes]} { return 0 }
+  foreach g [$net getGuides] {
+    if {![$g isConnectedToTerm]} { odb::dbGuide_destroy $g }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set below [$tech findLayer li1]
+    foreach name {met1 met2 met3 met4} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $below [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      set below $layer
+    }
+  }
+  return [llength $boxes]
+}
+
 proc box_guides_through_macros {depth_um} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   set gcell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
   set spans [macro_spans]
   set boxed 0
   foreach net [guides_in_macros $depth_um] {
-    set pins {}
-    foreach g [$net getGuides] {
-      if {![$g isConnectedToTerm]} continue
-      set b [$g getBox]
-      lappend pins [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    }
-    set pins [lsort -unique $pins]
-    set boxes [clear_guide_boxes $pins $spans $gcell]
-    if {![llength $boxes]} { utl::warn FLW 114 "[$net getName]: no box or L-shaped path clears the macros, guides kept"; continue }
-    foreach g [$net getGuides] {
-      if {![$g isConnectedToTerm]} { odb::dbGuide_destroy $g }
-    }
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set below [$tech findLayer li1]
-      foreach name {met1 met2 met3 met4} {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $below [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        set below $layer
-      }
-    }
+    set n [replace_guides $net $spans $gcell]
+    if {!$n} { utl::warn FLW 114 "[$net getName]: no box or L-shaped path clears the macros, guides kept"; continue }
     incr boxed
-    utl::info FLW 115 "[$net getName]: guides replaced by [llength $boxes] boxes clear of the macros"
+    utl::info FLW 115 "[$net getName]: guides replaced by $n boxes clear of the macros"
   }
+  return $boxed
+}
+
+# Nets whose guides on met1 to met4 add up to more than ratio times their pins' half-perimeter plus extra um:
+# the global route took them round congestion that the detailed router may not meet. In run 068, 100 nets
+# were routed so, up to 3.9 mm for 632 um, and two of them, of 0.70 pF and 0.46 pF, put 4.5 ns into the worst
+# setup path at sign-off.
+proc detoured_nets {ratio extra_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gcell [expr {round(6.9 * $dbu)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set x0 1e15; set y0 1e15; set x1 -1e15; set y1 -1e15
+    set pins 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      incr pins
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$pins < 2} continue
+    set length 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "li1"} continue
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy]) - $gcell}]
+    }
+    if {$length > $ratio * (($x1 - $x0) + ($y1 - $y0)) + $extra_um * $dbu} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc box_guides_detoured {ratio extra_um} {
+  set block [ord::get_db_block]
+  set gcell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
+  set spans [macro_spans]
+  set nets [detoured_nets $ratio $extra_um]
+  set boxed 0
+  foreach net $nets {
+    if {[replace_guides $net $spans $gcell]} { incr boxed }
+  }
+  utl::info FLW 118 "$boxed of [llength $nets] nets routed round congestion given their pins' box or paths clear of the macros"
   return $boxed
 }

@@ -10,8 +10,9 @@ open_stage $out/grt.odb
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# ROUTES THROUGH MACROS
+# ROUTES THROUGH MACROS AND ROUND CONGESTION
 box_guides_through_macros $through_depth
+box_guides_detoured $detour_ratio $detour_extra
 
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
