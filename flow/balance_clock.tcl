@@ -375,8 +375,8 @@ proc balance_clock_leaves {clock cells max_rounds tolerance} {
     if {[dict size $delays] == 0} {
       dict for {name cell} $choice {
         dict set delays $cell [dict get $own $name]
-        utl::info FLW 116 [format "%s: one %s adds %.3f ns ahead of a leaf" $clock $cell [dict get $delays $cell]]
-        if {[dict get $delays $cell] <= 0.01} { utl::error FLW 117 "a clock delay cell added no delay" }
+        utl::info FLW 62 [format "%s: one %s adds %.3f ns ahead of a leaf" $clock $cell [dict get $delays $cell]]
+        if {[dict get $delays $cell] <= 0.01} { utl::error FLW 64 "a clock delay cell added no delay" }
       }
     }
   }

@@ -60,7 +60,7 @@ estimate_parasitics -global_routing
 # Named here, and given new guides by the route stage (flow/box_guides.tcl): an incremental global route of such
 # a net alone returned the same route (run 067).
 set through [guides_in_macros $through_depth]
-utl::info FLW 113 "[llength $through] nets routed deeper than $through_depth um into a macro[join [lmap net $through {string cat { } [$net getName]}] {}]"
+utl::info FLW 95 "[llength $through] nets routed deeper than $through_depth um into a macro[join [lmap net $through {string cat { } [$net getName]}] {}]"
 
 # REPORTS
 report_worst_slack -max -digits 3

@@ -28,8 +28,8 @@ a macro, to its nearest edge (``guides_in_macros`` in flow/detours.tcl). On
 run 064's global route five nets reached 208.27 um in: the five above. The
 16 others that reached past one gcell (6.9 um) reached 28.4 um at most, and
 the detailed router routed all of them clean. The flow counts a net deeper
-than 40 um as routed through the macro (FLW-0113 at the end of the global
-route stage; FLW-0095 in run 068).
+than 40 um as routed through the macro (FLW-0095 at the end of the global
+route stage).
 
 Trials of run 067
 -----------------

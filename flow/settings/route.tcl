@@ -6,8 +6,6 @@ set antenna_rounds 4                ;# one diode for each violated pin a round; 
 set detour_buffer sky130_fd_sc_hd__buf_8
 set detour_clearance 20              ;# um from the macro's end to a detour repeater
 set through_depth 40                 ;# um into a macro beyond which a global route counts as through it
-set detour_ratio 2                   ;# a net's global route longer than this times its pins' half-perimeter,
-set detour_extra 200                 ;#   plus this many um, gets its pins' box as guides in the route stage
 set grt_setup_margin 0.0             ;# repair on global-route parasitics
 set grt_setup_repair_tns 100
 set grt_hold_margin 0.06
