@@ -91,4 +91,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 064 sign-off     3794890 clean, 64 iters      -1.92    --       +0.11 3,484    11      --         detail-route-iterations.rst
 065 antennas     run 064's route, diodes        --       --       --    --       7       --         antenna-diodes.rst
 066 reroute      run 064's route, five nets     --       --       --    --       --      --         detail-route-iterations.rst
+067 trials       run 064's tree and routes    --       --       --    3,381    --      --         macro-detours.rst
+068 sign-off     e685cce clean, detours       -3.65    -730     +0.09 3,301    0       --         macro-detours.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

@@ -113,3 +113,28 @@ hold repair, its legalization and the four diode rounds, each with an
 incremental global route: the worst path runs through two long cross-copy
 nets (0.63 pF on a ``buf_12``, and a ``buf_16`` whose stage reads 1.80 ns),
 and 16 diodes stand on the 20 paths of the stage's report.
+
+Run 068's detailed route reached no violation in 12 iterations (1,552 s,
+against 7,298 s for run 064's 64 iterations, which ended at 11). Its base
+sign-off, on the run's own databases:
+
+- routing, DRC and LVS find nothing. They report FAIL only because
+  signoff/pending still held rows for them, which sign-off asks to remove.
+- antenna: 420 nets (1,509 in run 064); the flow's check after the detailed
+  route read the same 420 (162 at the end of the global route).
+- setup: -3.65 ns at ss (1,044 of 11,009 endpoints), output setup -1.30 ns
+  (32 of 370). The worst path crosses two nets that the global route took
+  far round congestion: ``u_copy2/net31904`` from a ``buf_12`` to a
+  ``buf_16`` 809 um away in half-perimeter, with 3.66 mm of guides and
+  0.70 pF, whose stage reads 3.02 ns and 3.89 ns of transition at its end,
+  and ``u_copy2/net33125``, 0.46 pF and 1.48 ns. Hold +0.093 ns.
+- electrical: 307 transition misses at ss (worst 3.89 ns, that same net),
+  15 capacitance misses; clock slew 249.8 ps at tt on 113 of 5,343 pins.
+- mutants: 12 of 20 control, the drawn ones passing, as in run 064.
+- own checks: copy separation (38.17 um), regions, shared logic, hold
+  buffers (0.22%), clock skew (0.199 ns) and voted bits (997) pass; outline
+  (44.84%, 51.03% final) and cut_count (70.9%) fail, as listed. The scan
+  shift simulation passes.
+
+The run was stopped after the base's own checks, while its reset simulation,
+views and flight ECO were running, for run 069.
