@@ -93,4 +93,5 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 066 reroute      run 064's route, five nets     --       --       --    --       --      --         detail-route-iterations.rst
 067 trials       run 064's tree and routes    --       --       --    3,381    --      --         macro-detours.rst
 068 sign-off     e685cce clean, detours       -3.65    -730     +0.09 3,301    0       --         macro-detours.rst
+069 sign-off     058b5a2 clean, box guides    -1.76    --       +0.10 3,301    0       --         macro-detours.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

@@ -138,3 +138,39 @@ sign-off, on the run's own databases:
 
 The run was stopped after the base's own checks, while its reset simulation,
 views and flight ECO were running, for run 069.
+
+Run 069
+-------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in run 068's clone at
+058b5a2, whose route stage also gives its pins' box as guides to each net
+whose global route is longer than twice its pins' half-perimeter plus 200
+um (100 nets in run 068's global route, ``box_guides_detoured`` in
+flow/box_guides.tcl). The clock tree was built again, since run 068's
+database had been deleted when a start was stopped, and the global route
+stage gave run 068's figures to the last digit. A trial of the route on
+run 068's global route on 4 threads gave the same router counts as the run
+on 8.
+
+Detailed route: 49,389 violations after the first iteration, none after
+the 19th. Sign-off of both revisions (figures in runs/signoff.csv):
+
+======================================== ================= =================
+figure                                   base              flight
+======================================== ================= =================
+routing, DRC, LVS                        clean             clean
+setup at ss (ns), endpoints              -1.76, 721        -5.08, 778
+output setup at ss (ns)                  -1.05             -2.31
+hold (ns)                                +0.096            +0.060
+nets over the antenna ratio              412               444
+transition misses at ss, worst (ns)      164, 2.16         1,052, 5.10
+capacitance misses at ss                 6                 16
+clock slew at tt (ps)                    247.3             249.4
+power (mW)                               153.1             153.2
+======================================== ================= =================
+
+Against run 068, the boxed guides took setup from -3.65 to -1.76 ns and the
+transition misses from 307 to 164. Own checks as in run 068 (clock skew
+0.199 ns, cut_count 70.9%, outline 44.84% at the floorplan and 51.03%
+final); the scan shift and reset simulations and the views pass, and the
+ECO changed 1.93% of the instances.
