@@ -188,10 +188,9 @@ side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
 database. The floorplan check reports the listed starting utilization
-(own target `outline`) as open. On a clean clone of commit 7b0114f, `.ci/run`
-(`make ci THREADS=8`) passed all five steps in 6 minutes 53 seconds, with
-the control mutants' bar in signoff/pending, while other layout runs shared
-the machine.
+(own target `outline`) as open. On a clean clone of commit d9b7696, `.ci/run`
+(`make ci THREADS=8`) passed all five steps in 5 minutes 37 seconds, with
+the control mutants' bar in signoff/pending.
 
 | target | what it does |
 |---|---|
