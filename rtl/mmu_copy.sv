@@ -69,6 +69,7 @@ module mmu_copy
   logic [7:0]  walk_asid;
   logic [1:0]  walk_port;
   logic [21:0] walk_root;
+  logic        walk_start_stale;
   logic        walk_idle;
   logic        walk_result_valid;
   logic        walk_result_ack;
@@ -134,6 +135,7 @@ module mmu_copy
     .asid_i                (walk_asid),
     .port_i                (walk_port),
     .root_i                (walk_root),
+    .start_stale_i         (walk_start_stale),
     .idle_o                (walk_idle),
     .result_valid_o        (walk_result_valid),
     .result_ack_i          (walk_result_ack),
@@ -176,6 +178,7 @@ module mmu_copy
     .walk_asid_o         (walk_asid),
     .walk_port_o         (walk_port),
     .walk_root_o         (walk_root),
+    .walk_start_stale_o  (walk_start_stale),
     .walk_idle_i         (walk_idle),
     .walk_result_valid_i (walk_result_valid),
     .walk_result_ack_o   (walk_result_ack),

@@ -255,8 +255,8 @@ package mmu_pkg;
 
   typedef struct packed {
     logic [PMQ_ENTRIES-1:0][2:0] entry_state;
+    logic [PMQ_ENTRIES-1:0]      overtaken;    // queued when an invalidation was in cycle 3
     logic [1:0]                  walk_owner;
-    logic                        walk_live;    // not overtaken by an invalidation
     logic                        walk_way;
     logic                        walk_ending;  // end or fill issued
     logic                        replace_way;

@@ -37,6 +37,7 @@ module mmu_pmq
   output logic [7:0]                         start_asid_o,
   output logic [1:0]                         start_port_o,
   output logic [21:0]                        start_root_o,
+  output logic                               start_stale_o,
   input  logic                               idle_i,
   input  logic                               result_valid_i,
   input  logic                               result_page_fault_i,
@@ -81,6 +82,7 @@ module mmu_pmq
   logic                   walk_good;
   logic                   result_ready;
   logic                   inval_now;
+  logic                   walk_live;
   logic                   walk_active;
   logic [2:0]             released;
 
@@ -123,10 +125,15 @@ module mmu_pmq
   end
 
   // MATCH AGAINST THE LIVE WALK
-  // ASIDs are local to a core, so a miss joins only its own port's walk.
+  // A walk is live unless its owner was queued when an invalidation reached
+  // cycle 3. Such an owner may carry a root that software has since replaced,
+  // so its walk fills nothing and takes no new misses. ASIDs are local to a
+  // core, so a miss joins only its own port's walk.
+  assign walk_live = !state_q.overtaken[state_q.walk_owner];
+
   for (genvar i = 0; i < PMQ_ENTRIES; i++) begin : g_match
     assign match[i] = entry_state[i] == PMQ_WALK
-                   && state_q.walk_live
+                   && walk_live
                    && entry_q[i].vpn == s3_i.vpn
                    && entry_q[i].asid == s3_i.asid
                    && entry_q[i].port == s3_i.port;
@@ -139,7 +146,7 @@ module mmu_pmq
   // WALK RESULT
   assign owner        = entry_q[state_q.walk_owner];
   assign issued_entry = entry_q[issue_index];
-  assign walk_good    = state_q.walk_live && !result_stale_i;
+  assign walk_good    = walk_live && !result_stale_i;
   assign fill_case    = walk_good && !result_page_fault_i && !result_access_fault_i;
   assign result_ready = walk_active && result_valid_i && !state_q.walk_ending;
   assign inval_now    = op_is_inval(s3_i.kind);
@@ -170,14 +177,21 @@ module mmu_pmq
       end else begin
         entry_next[target]    = PMQ_WALK;
         state_next.walk_owner = target;
-        state_next.walk_live  = 1'b1;
         state_next.walk_way   = victim;
+      end
+    end
+
+    // A new operation takes its entry unmarked, and an invalidation marks
+    // every entry. Replays keep their entry and its mark.
+    for (int i = 0; i < PMQ_ENTRIES; i++) begin
+      if (entry_write[i]) begin
+        state_next.overtaken[i] = 1'b0;
       end
     end
 
     if (inval_now) begin
       entry_next[first_free_o] = PMQ_BUSY;
-      state_next.walk_live     = 1'b0;
+      state_next.overtaken     = '1;
     end
 
     if (s3_i.kind == OP_PAGE_FAULT || s3_i.kind == OP_ACCESS_FAULT || s3_i.kind == OP_INVAL_DONE) begin
@@ -311,6 +325,7 @@ module mmu_pmq
   assign start_asid_o = owner.asid;
   assign start_port_o = owner.port;
   assign start_root_o = owner.root;
+  assign start_stale_o = !walk_live;
   assign result_ack_o = op_is_walk_end(s3_i.kind);
 
   assign walk_active_o = walk_active;

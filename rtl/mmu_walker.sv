@@ -14,6 +14,7 @@ module mmu_walker
   input  logic [7:0]  asid_i,
   input  logic [1:0]  port_i,
   input  logic [21:0] root_i,
+  input  logic        start_stale_i,    // the owner was queued before an invalidation
   output logic        idle_o,
 
   // RESULT
@@ -95,7 +96,7 @@ module mmu_walker
         if (start_i) begin
           state_next.phase = WALK_LOOKUP;
           state_next.level = 1'b1;
-          state_next.stale = 1'b0;
+          state_next.stale = start_stale_i;
         end
       end
 

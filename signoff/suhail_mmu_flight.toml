@@ -1,4 +1,4 @@
-include = ["signoff/suhail_mmu.limits.toml", "signoff/suhail_mmu.common.toml"]
+include = ["signoff/suhail_mmu_flight.limits.toml", "signoff/suhail_mmu.common.toml"]
 design = "design.json"
 patience = 4
 
