@@ -19,7 +19,8 @@ port         dir    description
 ``clk``      in     core clock, 12.0 ns; every port below except APB and the
                     test ports is sampled and driven on its rising edge
 ``rst_n``    in     core reset, active low, asserted asynchronously
-``pclk``     in     APB clock, 20.0 ns, asynchronous to ``clk``
+``pclk``     in     APB clock, 20.0 ns or slower, asynchronous to
+                    ``clk``, and it may be stopped between transfers
 ``presetn``  in     APB reset, active low, asserted asynchronously
 ============ ====== ==========================================================
 
@@ -32,8 +33,8 @@ Miss ports
 There are four identical ports, ``miss0`` to ``miss3``. Each has a request
 channel and a response channel with valid/ready handshakes. A transfer takes
 place on a rising edge of ``clk`` where valid and ready are both high. Valid
-must not wait for ready, and payload must be stable while valid is high and
-ready low.
+must not wait for ready. Once valid is high at an edge, valid and the payload
+stay unchanged until the transfer.
 
 =========================== ====== ========================================
 port (P = 0..3)             dir    description
@@ -73,7 +74,8 @@ bits      field            meaning
 23        ``w``            PTE.W
 24        ``x``            PTE.X
 25        ``u``            PTE.U
-26        ``g``            PTE.G
+26        ``g``            G of the leaf PTE (a G bit in a level-1 pointer is
+                           ignored)
 27        ``a``            PTE.A (always 1 in a translation)
 28        ``d``            PTE.D
 29        ``mega``         the leaf was a level-1 PTE (4 MiB megapage)
@@ -112,8 +114,9 @@ requires. Every translation returned is the content of
 the page tables at some time after the request was accepted, or an entry
 cached before that which no completed invalidation has removed (see Ordering).
 
-A port may have several requests outstanding, and responses to one port can
-return in any order. The tag identifies them. Requests from one port to the
+A port may have up to two requests outstanding, counting those whose
+responses it has not yet taken. Responses to one port can return in any
+order. The tag identifies them. Requests from one port to the
 same page are answered once each. While the first of them walks, the others
 wait for that walk and are answered from its result. A request never waits on
 another port's walk, so each port walks a page for itself.
@@ -135,20 +138,23 @@ An invalidation removes these entries for every port, whichever port sent
 it. ``root`` is ignored, and ``vpn`` too for kinds 2 and 3. The response has
 ``inval`` set and the request's tag. It is sent after the entries are
 removed, and after every walk that was in progress when the invalidation was
-accepted has answered its requests. A request accepted after that response
-never returns a translation cached or walked before the invalidation.
+accepted has answered its requests. A request accepted after
+``missP_resp_valid`` first rises with that response never returns a translation cached or walked before the invalidation.
 
 An invalidation by ASID or all, and one by VA whose VPN[19:16] region may
-hold a cached megapage piece, visits all 256 sets and takes about 300 cycles. An
-invalidation by VA elsewhere takes a few cycles.
+hold a cached megapage piece, visits all 256 sets and is answered within 300
+cycles of acceptance at the reset scrub rate when no walk is in progress. An
+invalidation by VA elsewhere is answered 9 cycles after acceptance when no walk
+is in progress.
 
 Timing and throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``missP_req_ready`` is registered and high on at most one port in a cycle,
 rotating round-robin among ports with a valid request, so one request is
-accepted per cycle at most. A port with a request waits at most three cycles
-for its turn when no stall is in force.
+accepted per cycle at most. A request is taken within four edges of the
+first edge that samples its valid, unless engine operations take those slots
+or an admission rule of the specification holds the port.
 
 A hit with no contention is answered 4 cycles after acceptance:
 ``missP_resp_valid`` is high in the fourth cycle after the accepting edge.
@@ -238,9 +244,9 @@ port                    dir    description
 ======================= ====== ==============================================
 
 Registers live in the core clock domain, so every access waits for a
-handshake across the two clocks. A register access takes from 4 to about 12
-``pclk`` cycles in its access phase, and a transfer answered with an error
-takes 2. The master must hold the address, data and
+handshake across the two clocks. A register access takes 6 to 8 ``pclk``
+cycles in its access phase at the nominal clocks, and a transfer answered with
+an error takes 2, or 3 when it directly follows a register access. The master must hold the address, data and
 controls stable until ``apb_pready``.
 
 ======= ==================== ====== ======== ==================================
@@ -273,8 +279,10 @@ Resets
 
 ``rst_n`` alone resets the core domain: the TLB and walk cache are emptied,
 every request in flight is dropped without a response, and the registers
-return to their reset values. While ``rst_n`` is low and for about 520 cycles
-after its release, while every TLB word is written, every ``missP_req_ready``
+return to their reset values. While ``rst_n`` is low, and in functional use
+until the 516th ``clk`` edge after ``rst_n`` rises, at which a request can
+first be taken (the 517th if the release synchronizer resolves a cycle late),
+while every TLB word is written, every ``missP_req_ready``
 and ``missP_resp_valid`` and ``m_axi_arvalid`` is low. ``m_axi_rready`` is low
 while ``rst_n`` is low and rises with the internal release, by the fourth edge
 after ``rst_n`` rises, so that a read left over from before the reset is

@@ -357,8 +357,9 @@ ASID and port. A *held* miss waits for the walker to go idle.
   misses held behind it, replay when it ends and walk again. A walk is not
   started in the cycle of an invalidation in stage 3.
 
-The victim way of a fill is an invalid way if the owner's own lookup saw one,
-otherwise the way named by one voted bit that toggles on every fill. A page is
+The victim way of a fill is an invalid way if the owner's own lookup saw one
+(way 0 if both are), otherwise the way named by one voted bit, 0 after reset,
+that toggles on every fill. A page is
 never held in both ways of a set, because there is one walk at a time and every
 lookup that read before a fill ends as a waiter of that walk.
 

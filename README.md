@@ -63,7 +63,7 @@ OCV and propagated clocks.
 | hold uncertainty | 40 ps; flight 60 ps | in the flow's SDC | -- | in the flight SDC (constraints/flight) | -- |
 | APB clock, scan shift | 20.0 ns, 40.0 ns | shift-mode setup passes at sign-off; the scan shift simulation passes through every chain | 073 | shift-mode setup passes; the scan shift simulation passes | 073 |
 | four-state reset simulation | no control output unknown after reset | the reset simulation of the final netlist passes | 073 | passes | 073 |
-| lookups per 1,000 cycles | >= 990 | 997 | 073 | same RTL, 997 | 073 |
+| lookups per 1,000 cycles | >= 990 | 993 over whole scrub intervals at the reset rate, by the specification's count (a check visit takes 7 slots in 1,024 cycles); the bench measures 997 over its window of 2,500 cycles, which is not a whole number of intervals | 073 | same RTL | 073 |
 | hit latency | <= 5 cycles | 4 | 073 | 4 | 073 |
 | outline | 3:2 at 46% starting utilization | 2,676.3 x 1,784.3 um core (1.4999), 46.01% at freeze; the own check reads 44.84% at the floorplan (fails, listed) and 50.88% final | 073 | frozen (sign-off's frozen check passes) | 073 |
 | copy separation | no flop within 25 um of another copy's | 38.17 um (own check) | 073 | 38.17 um (own check) | 073 |
