@@ -3,7 +3,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en]     ;# scan muxes pass the chain
+# scan_en stays free, so that its paths to the scan muxes and the clock gates' test enables are timed at the
+# shift period. Both its values then pass, the chain's and the functional data's.
 set_case_analysis 1 [get_ports test_mode]   ;# resets come straight from the pins
 
 source constraints/environment.sdc

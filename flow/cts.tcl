@@ -200,7 +200,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 # scan_en and test_mode stay free in the flow's view, so that their nets get buffered and the shift paths get
-# hold repair. Their setup paths are timed at the shift period of 40 ns in sign-off, and are left out here.
+# hold repair. Sign-off times scan_en's setup at the shift period of 40 ns and holds test_mode constant in every
+# mode, so their setup paths are left out here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_max_transition $max_slew_repair [current_design]

@@ -60,8 +60,9 @@ foreach port $root_ports {
   place_roots $port
 }
 utl::info FLW 15 "roots placed beside [llength $root_ports] pins"
-# Sign-off holds scan_en and test_mode by case analysis and times shift at 40 ns, so their setup paths are left
-# out of repair here, as after the clock tree. Their hold paths stay in.
+# Sign-off times scan_en's setup in the shift mode at 40 ns, and holds test_mode constant by case analysis in
+# every mode, so their setup paths are left out of repair at 12 ns here, as after the clock tree. Their hold
+# paths stay in.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # SCAN CHAINS

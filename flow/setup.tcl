@@ -29,8 +29,8 @@ proc open_stage {odb} {
   finish_setup
 }
 
-# The flow times scan_en and test_mode as free inputs, while sign-off's modes hold them by case analysis. Held
-# constant, their nets would get no repair, and shift paths no hold repair.
+# The flow times scan_en and test_mode as free inputs, while the functional and capture modes hold them by case
+# analysis. Held constant, their nets would get no repair, and shift paths no hold repair.
 proc read_flow_sdc {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
