@@ -6,10 +6,11 @@
 # nets. Some gated groups also came out later than the branches (copy 1's queue entries by 0.35 ns, their gate
 # hung on a leaf net), which delay cells cannot mend.
 #
-# balance_clock_latency therefore works in four steps: each copy's whole branch is delayed at its branch
+# balance_clock_latency therefore works in five steps: each copy's whole branch is delayed at its branch
 # buffer's input; a clock gate whose flops are late is moved one level up its tree; the flops of each clock gate
-# are delayed at the gate's clock input; and last, every leaf net's flops are delayed at the leaf driver's input
-# to the latest leaf net's mean arrival, by cells whose measured delay fits the gap. A leaf driver that also
+# are delayed at the gate's clock input; every leaf net's flops are delayed at the leaf driver's input to the
+# latest leaf net's mean arrival, by cells whose measured delay fits the gap; and last, each macro's clock pins
+# are delayed to follow the flops that capture its dout. A leaf driver that also
 # feeds clock gates or buffers first hands them to a twin of itself, since a cell ahead of it would delay them
 # too. Delay cells and twins join the group of the copy they clock.
 
@@ -55,20 +56,24 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# One delay cell ahead of an input pin: the pin moves to a new net that the cell drives.
-proc insert_clock_delay {iterm master index} {
+# One delay cell ahead of input pins on one net: the pins move to a new net that the cell drives. The cell
+# starts at the first pin's instance unless a place is given.
+proc insert_clock_delay {iterms master index {location {}}} {
   set block [ord::get_db_block]
-  set inst [$iterm getInst]
+  set inst [[lindex $iterms 0] getInst]
   set name clock_delay_$index
   set cell [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
+  set old [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
   [$cell findITerm A] connect $old
   [$cell findITerm X] connect $net
-  $cell setLocation {*}[$inst getLocation]
+  if {$location eq ""} { set location [$inst getLocation] }
+  $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
   set group [$inst getGroup]
   if {$group ne "NULL"} { $group addInst $cell } else { mark_top_level $cell }
@@ -386,6 +391,138 @@ proc balance_clock_leaves {clock cells max_rounds tolerance} {
   return $total
 }
 
+# MACRO CLOCK PINS
+# The own capture takes a macro's dout at the rising edge at which the macro starts its next read, and the
+# Liberty has no arc from that edge, so static timing cannot check this hold. The balance delays the flops and
+# leaves the macros on undelayed twins of their leaf drivers, which would clock the capture later than its macro.
+# Each macro clock pin therefore gets delay cells of its own, until it is the margin later than the latest flop
+# that takes the macro's dout.
+proc capture_flops {macro} {
+  set flops {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set depth 0} {[llength $nets] > 0 && $depth < 8} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential]} {
+          lappend flops $inst
+        } elseif {[is_clock_buffer $master] || [string match *__inv_* $master] || [string match *__dly* $master]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $flops]
+}
+
+# Clock pins of every register and macro of a clock, by instance name.
+proc clock_pins_by_inst {clock} {
+  set pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    dict lappend pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+  }
+  return $pins
+}
+
+# {pin arrival latest_flop_arrival} for each clock pin of each macro, keyed by macro name.
+proc macro_capture_arrivals {clock captures} {
+  estimate_parasitics -placement
+  set pins [clock_pins_by_inst $clock]
+  set arrivals [dict create]
+  dict for {name flops} $captures {
+    if {![dict exists $pins $name]} { utl::error FLW 121 "no $clock pin on macro $name" }
+    set latest {}
+    foreach flop $flops { lappend latest {*}[lmap pin [dict get $pins $flop] {get_property $pin arrival_max_rise}] }
+    set latest [tcl::mathfunc::max {*}$latest]
+    set rows {}
+    foreach pin [dict get $pins $name] {
+      lappend rows [list [lindex [split [get_full_name $pin] /] end] [get_property $pin arrival_max_rise] $latest]
+    }
+    dict set arrivals $name $rows
+  }
+  return $arrivals
+}
+
+# The two clock pins of a macro sit at opposite corners, so each gets its own cells, placed beside it.
+proc delay_macro_clocks {clock cell margin max_rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set pins [clock_pins_by_inst $clock]
+  set captures [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set flops [lmap flop [capture_flops $inst] {$flop getName}]
+    if {[llength $flops] == 0} { utl::error FLW 122 "no capture flop behind macro [$inst getName]" }
+    foreach flop $flops {
+      if {![dict exists $pins $flop]} { utl::error FLW 123 "capture flop $flop behind [$inst getName] is not on $clock" }
+    }
+    dict set captures [$inst getName] $flops
+  }
+  set cell_delay 0.2
+  set total 0
+  set arrivals [macro_capture_arrivals $clock $captures]
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set inserted 0
+    set delayed {}
+    dict for {name rows} $arrivals {
+      set inst [$block findInst $name]
+      foreach row $rows {
+        lassign $row pin_name macro latest
+        set gap [expr {$latest + $margin - $macro}]
+        if {$gap <= 0.0} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 128 "no clock net on $name/$pin_name" }
+        set box [$iterm getBBox]
+        for {set i 0} {$i < max(1, int(ceil($gap / $cell_delay)))} {incr i} {
+          insert_clock_delay [list $iterm] $master $::clock_delay_index [list [$box xMin] [$box yMin]]
+          incr ::clock_delay_index
+          incr inserted
+        }
+        lappend delayed "$name $pin_name"
+      }
+    }
+    utl::info FLW 125 [format "%s macro round %d: %d delay cells ahead of %d macro clock pins" $clock $round $inserted \
+      [llength $delayed]]
+    if {$inserted == 0} break
+    incr total $inserted
+    detailed_placement -max_displacement {1500 300}
+    set previous $arrivals
+    set arrivals [macro_capture_arrivals $clock $captures]
+    if {$round == 0} {
+      set steps {}
+      dict for {name rows} $arrivals {
+        foreach row $rows was [dict get $previous $name] {
+          set added [expr {[lindex $row 1] - [lindex $was 1]}]
+          if {$added > 0.01} { lappend steps $added }
+        }
+      }
+      if {[llength $steps] > 0} { set cell_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] }
+    }
+  }
+  set worst 1e9
+  dict for {name rows} $arrivals {
+    foreach row $rows {
+      lassign $row pin_name macro latest
+      set worst [expr {min($worst, $macro - $latest)}]
+      utl::info FLW 126 [format "%s: %s/%s at %.3f ns, its latest capture flop at %.3f ns" $clock $name $pin_name $macro $latest]
+    }
+  }
+  if {$worst < $margin - 0.02} {
+    utl::warn FLW 127 [format "%s: a macro clock pin is only %.3f ns after its capture flops, below the %.3f ns margin" \
+      $clock $worst $margin]
+  }
+  return $total
+}
+
 proc balance_clock_latency {clock delay_cell max_rounds leaf_cells leaf_rounds late_tolerance leaf_tolerance} {
   set ::clock_delay_index 0
   set means [group_means $clock]
@@ -399,4 +536,5 @@ proc balance_clock_latency {clock delay_cell max_rounds leaf_cells leaf_rounds l
     $clock [expr {$branch_cells + $gate_cells}] $raised [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [llength $values]]
   balance_clock_leaves $clock $leaf_cells $leaf_rounds $leaf_tolerance
+  delay_macro_clocks $clock $::clock_macro_cell $::clock_macro_margin $::clock_macro_rounds
 }
