@@ -4,17 +4,17 @@ FLOW_OUT         ?= $(BUILD)/suhail_mmu
 CHECKS_ODB       ?= $(FLOW_OUT)/final.odb
 CHECKS_FLOORPLAN ?= $(FLOW_OUT)/floorplan.odb
 CHECKS_NETLIST   ?= $(FLOW_OUT)/synth.v
-CHECKS_SPEF      ?=
+CHECKS_SPEF      ?= $(CHECKS_OUT)/extract/final
 CHECKS_BASE      ?=
 CHECKS_OUT       ?= $(FLOW_OUT)
 HOLD_BUFFER_LIMIT ?= 6
 CHECKS_TIMEOUT   ?= 3600
-CHECKS           := copy_separation copy_regions shared_logic outline hold_buffers clock_skew voted_bits cut_count
+CHECKS           := copy_separation copy_regions shared_logic outline hold_buffers clock_skew capture_clock voted_bits cut_count
 
 # OWN CHECKS
 # Each script judges the saved databases as they stand and prints one CHECK line. Every check runs even after
 # one fails; a script that dies, times out or prints no line is a FAIL. The figures are gathered in checks.json.
-checks: $(SRAM_LIB) $(SRAM_LIB_FAST)
+checks: $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LIB_TYPICAL) $(CHECKS_SPEF)_slow.spef
 	@mkdir -p $(CHECKS_OUT)/checks
 	@failed=0; \
 	for name in $(CHECKS); do \
@@ -40,3 +40,10 @@ checks: $(SRAM_LIB) $(SRAM_LIB_FAST)
 	  printf '\n}\n'; } > $(CHECKS_OUT)/checks.json; \
 	echo "checks: $$failed of $(words $(CHECKS)) failed, figures in $(CHECKS_OUT)/checks.json"; \
 	[ $$failed -eq 0 ]
+
+# PARASITICS
+# The timing checks read the routed database's own extraction at each corner, from a session of its own.
+$(CHECKS_SPEF)_slow.spef: $(CHECKS_ODB) flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_ODB=$(CHECKS_ODB) EXTRACT_SPEF=$(CHECKS_SPEF) EXTRACT_CORNERS="typical nom fast min slow max" \
+	  $(OPENROAD) flow/extract.tcl > $(CHECKS_SPEF)_extract.log 2>&1 || { tail -20 $(CHECKS_SPEF)_extract.log; rm -f $@; exit 1; }

@@ -25,11 +25,7 @@ run_check clock_skew 0.25ns {
   read_sdc constraints/func.sdc
   source $platform/setRC.tcl
   set_propagated_clock [all_clocks]
-  if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) ne ""} {
-    read_spef -corner slow [input_file CHECKS_SPEF]
-  } else {
-    estimate_parasitics -placement
-  }
+  read_corner_spef {slow}
   report_worst_slack -max -digits 3
 
   # ARRIVALS AT THE SLOW CORNER
@@ -39,23 +35,9 @@ run_check clock_skew 0.25ns {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    set vertex [lindex [$pin vertices] 0]
-    set times [dict create]
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (\S+)\)} [$path tag] -> scene clock mode]} continue
-        if {$mode ne "prop"} { error "clock $clock is not propagated at [get_full_name $pin]" }
-        if {$scene ne "slow"} continue
-        dict set times $clock $side [$path arrival]
-      }
-      $paths finish
-    }
-    if {[dict size $times] == 0} { error "no clock arrival at [get_full_name $pin]" }
-    dict for {clock sides} $times {
-      if {![dict exists $sides min] || ![dict exists $sides max]} { error "no early or late arrival at [get_full_name $pin]" }
-      set nanoseconds [expr {1e9 * ([dict get $sides min] + [dict get $sides max]) / 2}]
+    set times [clock_arrivals $pin]
+    if {![dict exists $times slow]} { error "no slow-corner arrival at [get_full_name $pin]" }
+    dict for {clock nanoseconds} [dict get $times slow] {
       dict lappend arrivals "$clock [copy_of $inst]" $nanoseconds
     }
   }

@@ -88,3 +88,57 @@ proc is_logic {inst} {
   }
   return $::logic_masters($name)
 }
+
+# TIMING
+# Each corner of a routed database: cell libraries, the SRAM under one library name a corner, and the SPEF that
+# CHECKS_SPEF names with the corner appended.
+proc read_corners {corners} {
+  set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+  set views [dict create slow {ss_100C_1v60 SRAM_LIB} typical {tt_025C_1v80 SRAM_LIB_TYPICAL} fast {ff_n40C_1v95 SRAM_LIB_FAST}]
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $views $corner] cell_corner sram
+    read_liberty -corner $corner $cells/sky130_fd_sc_hd__$cell_corner.lib
+    read_liberty -corner $corner [input_file $sram]
+  }
+}
+
+proc read_corner_spef {corners} {
+  set prefix [input_file_prefix CHECKS_SPEF]
+  foreach corner $corners {
+    set path ${prefix}_$corner.spef
+    if {![file readable $path]} { error "cannot read $path" }
+    read_spef -corner $corner $path
+  }
+}
+
+proc input_file_prefix {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "$variable is not set" }
+  return $::env($variable)
+}
+
+# Rising clock arrival at a register pin in ns, a dict from corner to clock to the mean of its early and late
+# arrival, which takes the derate out.
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (\S+)\)} [$path tag] -> scene clock mode]} continue
+      if {$mode ne "prop"} { error "clock $clock is not propagated at [get_full_name $pin]" }
+      dict set times $scene $clock $side [$path arrival]
+    }
+    $paths finish
+  }
+  if {[dict size $times] == 0} { error "no clock arrival at [get_full_name $pin]" }
+  set arrivals [dict create]
+  dict for {scene clocks} $times {
+    dict for {clock sides} $clocks {
+      if {![dict exists $sides min] || ![dict exists $sides max]} { error "no early or late arrival at [get_full_name $pin]" }
+      dict set arrivals $scene $clock [expr {1e9 * ([dict get $sides min] + [dict get $sides max]) / 2}]
+    }
+  }
+  return $arrivals
+}

@@ -7,7 +7,10 @@ source flow/setup.tcl
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 read_db $::env(EXTRACT_ODB)
 define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
+# EXTRACT_CORNERS may add the typical corner (rules nom) for the own checks.
+set corners {slow max fast min}
+if {[info exists ::env(EXTRACT_CORNERS)] && $::env(EXTRACT_CORNERS) ne ""} { set corners $::env(EXTRACT_CORNERS) }
+foreach {corner rules} $corners {
   extract_parasitics -ext_model_file $rcx_rules.$rules.calibre
   write_spef $::env(EXTRACT_SPEF)_$corner.spef
 }

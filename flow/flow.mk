@@ -13,6 +13,7 @@ export FLOW_OUT THREADS RTL_SOURCES ABC_DELAY_PS
 export LIB_SLOW := $(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LIB := $(FLOW_OUT)/kit/$(SRAM).lib
 export SRAM_LIB_FAST := $(FLOW_OUT)/kit/$(SRAM)_fast.lib
+export SRAM_LIB_TYPICAL := $(FLOW_OUT)/kit/$(SRAM)_typical.lib
 export SRAM_LEF := $(FLOW_OUT)/kit/$(SRAM).lef
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -44,6 +45,9 @@ $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 $(SRAM_LIB_FAST): $(SRAM_LIB)
 	sed '1,/^ *library *(/s/library *( *\([^)]*\))/library (\1_fast)/' $< > $@
+
+$(SRAM_LIB_TYPICAL): $(SRAM_LIB)
+	sed '1,/^ *library *(/s/library *( *\([^)]*\))/library (\1_typical)/' $< > $@
 
 $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
