@@ -189,22 +189,25 @@ utl::info FLW 88 "[dict size $touched] nets touched, $destroyed routed wires des
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # DETAILED ROUTE AND ANTENNAS
-# Every signal wire is destroyed and routed again from the guides. Until run 070 the ECO extracted in this session,
-# and the router, started on the base's wires with the touched nets destroyed, stopped in its first iteration on
-# wires that it read as non-orthogonal (DRT-1010: 130 on 99 nets in run 049, 121 in run 056). The repair stage's
-# trials in run 070 traced that stop to the extraction, which now runs in a session of its own; but their routes
-# among kept wires took more than an hour each and did not all end clean, while a route of every wire from the
-# guides ended clean in 22 iterations in run 069's flight. Antennas are checked, not repaired: jumper repair on a
-# detailed route found the same 2,698 violations in each of its five iterations in run 040's ECO (GRT-0121: one
-# iteration only with that source).
+# The clock nets keep the base's wires, since the clock tree is frozen. Every other signal wire is destroyed and
+# routed again from the guides: in the repair stage's trials of run 070, routes among kept signal wires took more
+# than an hour each and did not all end clean, while a route of every signal wire from the guides ended clean in
+# 22 iterations in run 069's flight. Extraction runs in a session of its own, because in this one it ordered the
+# base's wires and the router then stopped on wires that it read as non-orthogonal (DRT-1010, run 070). Antennas
+# are checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five
+# iterations in run 040's ECO (GRT-0121: one iteration only with that source).
 set rerouted 0
+set clock_wires 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr clock_wires
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-utl::info FLW 85 "$rerouted signal wires destroyed and routed again from the guides"
+utl::info FLW 85 "$rerouted signal wires destroyed and routed again from the guides, $clock_wires clock wires kept"
 # As in the route stage, nets that the global route left through a macro or took far round congestion get guides
 # that clear the macros. Run 069's flight was routed without them (setup -5.08 ns, 1,052 transition misses).
 box_guides_through_macros $through_depth
