@@ -350,12 +350,16 @@ ASID and port. A *held* miss waits for the walker to go idle.
   and fault answers issue in turn from the entry after the last walk owner,
   because new misses take the lowest free entries and a fixed order could pass
   over a held miss at every walk end.
-- An invalidation in stage 3 overtakes the walk in progress, and any walk
-  result whose fill has not started. The overtaken owner stops matching at
-  once, and the walker neither caches its level-1 pointer nor fills its
+- An invalidation in stage 3 marks every queue entry with one voted bit, and
+  an operation that takes a free entry in stage 3 clears its mark. A replay
+  keeps its entry and its mark. A walk is overtaken while its owner is marked:
+  the walk in progress, any walk result whose fill has not started, and every
+  later walk of a request that was queued before the invalidation, which may
+  carry a root that software has since replaced. An overtaken owner matches no
+  miss, and the walker neither caches its level-1 pointer nor fills its
   result. The walk still answers its owner with its result. Its waiters, and
-  misses held behind it, replay when it ends and walk again. A walk is not
-  started in the cycle of an invalidation in stage 3.
+  misses held behind it, replay when it ends. A walk is not started in the
+  cycle of an invalidation in stage 3.
 
 The victim way of a fill is an invalid way if the owner's own lookup saw one
 (way 0 if both are), otherwise the way named by one voted bit, 0 after reset,
@@ -763,8 +767,9 @@ lookup pipeline                   33       kind, set and entry of stage 1 (14),
                                            the two capture enables of stage 2,
                                            and the digests of the four own
                                            words with the syndrome bit (17)
-pending-miss queue                242      entry states and walk control (18)
-                                           and 4 entries of 56 bits
+pending-miss queue                245      entry states, their marks of a
+                                           past invalidation and walk control
+                                           (21) and 4 entries of 56 bits
 response buffers                  272      per port, the port register (35) and
                                            one held response (33). The kind is
                                            not stored (see below).
@@ -781,7 +786,7 @@ register file                     89       registers, handshake and the request
                                            synchronizer's output
 APB bridge                        6        ``pclk`` state
 reset synchronizers               2        core and APB outputs
-total                             997
+total                             1,000
 ================================= ======== ====================================
 
 Two responses per port are the fewest that keep the full lookup rate. With a
@@ -790,7 +795,7 @@ it, and round-robin over four busy ports grants each port every fourth cycle.
 Two credits give each port two grants in seven cycles. One would give 4 lookups
 in 7 cycles.
 
-The total is under the ceiling of 1,000 set after the first full pass, but
+The total is at the ceiling of 1,000 set after the first full pass, and
 above the roughly 800 that the cut count leaves for the vote (see Cuts between
 stripes). The RTL frozen before that pass had 1,400. Most of the difference
 was in the raw-word voter (132 bits), in voted request-stage fields that drive
@@ -907,7 +912,10 @@ cuts twice in one cycle. The SRAM read rests on the typical view and now ends
 in its own copy. Its capture takes dout at the rising edge at which the model
 drives dout unknown one time unit later. The Liberty has no arc from that edge,
 so static timing does not check this hold, and the capture flops must not be
-clocked later than the macro (an open point). The SRAM address and mask pins allow 0.04 ns of transition,
+clocked later than the macro. The clock balance delays each macro's clock pins
+until they are 0.10 ns later than the latest flop that takes its dout, at ss on
+the placement estimate, and the own check ``capture_clock`` measures the margin
+at each corner on the routed database's extraction. The SRAM address and mask pins allow 0.04 ns of transition,
 which no cell meets at ss. They are listed as macro pins in the signoff
 configuration with a run-time copy of the Liberty.
 
