@@ -467,7 +467,9 @@ proc delay_macro_clocks {clock cell margin max_rounds} {
     }
     dict set captures [$inst getName] $flops
   }
-  set cell_delay 0.2
+  # The first round puts one cell ahead of each pin that is short and measures what it adds there, since a cell
+  # ahead of a macro pin adds more than ahead of a flop's leaf; later rounds add as many as the gap holds.
+  set own [dict create]
   set total 0
   set arrivals [macro_capture_arrivals $clock $captures]
   for {set round 0} {$round < $max_rounds} {incr round} {
@@ -479,33 +481,39 @@ proc delay_macro_clocks {clock cell margin max_rounds} {
         lassign $row pin_name macro latest
         set gap [expr {$latest + $margin - $macro}]
         if {$gap <= 0.0} continue
+        set key "$name/$pin_name"
+        if {[dict exists $own $key]} {
+          set count [expr {max(1, int(floor($gap / [dict get $own $key] + 0.5)))}]
+        } else {
+          set count 1
+        }
         set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 128 "no clock net on $name/$pin_name" }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 128 "no clock net on $key" }
         set box [$iterm getBBox]
-        for {set i 0} {$i < max(1, int(ceil($gap / $cell_delay)))} {incr i} {
+        for {set i 0} {$i < $count} {incr i} {
           insert_clock_delay [list $iterm] $master $::clock_delay_index [list [$box xMin] [$box yMin]]
           incr ::clock_delay_index
           incr inserted
         }
-        lappend delayed "$name $pin_name"
+        dict set delayed $key $count
       }
     }
     utl::info FLW 125 [format "%s macro round %d: %d delay cells ahead of %d macro clock pins" $clock $round $inserted \
-      [llength $delayed]]
+      [dict size $delayed]]
     if {$inserted == 0} break
     incr total $inserted
     detailed_placement -max_displacement {1500 300}
     set previous $arrivals
     set arrivals [macro_capture_arrivals $clock $captures]
-    if {$round == 0} {
-      set steps {}
-      dict for {name rows} $arrivals {
-        foreach row $rows was [dict get $previous $name] {
-          set added [expr {[lindex $row 1] - [lindex $was 1]}]
-          if {$added > 0.01} { lappend steps $added }
-        }
+    dict for {name rows} $arrivals {
+      foreach row $rows was [dict get $previous $name] {
+        set key "$name/[lindex $row 0]"
+        if {![dict exists $delayed $key] || [dict exists $own $key]} continue
+        set added [expr {[lindex $row 1] - [lindex $was 1]}]
+        if {$added <= 0.01} { utl::error FLW 129 "a delay cell ahead of $key added no delay" }
+        dict set own $key $added
+        utl::info FLW 130 [format "%s: one %s adds %.3f ns ahead of %s" $clock $cell $added $key]
       }
-      if {[llength $steps] > 0} { set cell_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] }
     }
   }
   set worst 1e9

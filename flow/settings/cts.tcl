@@ -12,7 +12,7 @@ set clock_leaf_tolerance 0.04       ;# a leaf's mean this far from the target ge
 set clock_late_tolerance 0.1        ;# a gate's flops this far after the branches move one level up
 set clock_macro_cell sky130_fd_sc_hd__clkbuf_2
 set clock_macro_margin 0.10         ;# macro clock pins after their capture flops at ss, for later tree changes and corners
-set clock_macro_rounds 4
+set clock_macro_rounds 6
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.0
