@@ -53,6 +53,7 @@
       "+test=megapage",
       "+test=first_miss",
       "+test=registers",
+      "+test=root_change",
       "+test=random +seed=1"
     ]
   },

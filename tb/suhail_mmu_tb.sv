@@ -2424,7 +2424,302 @@ module suhail_mmu_tb;
     finish_run();
   endtask
 
-  // RUN 12: RANDOM
+  // RUN 12: ROOT CHANGE
+  // Port 0 moves ASID 0x33 to a new root table and invalidates by that ASID, as Sv32 asks before a root
+  // change. Translations accepted after the invalidation's response must come from the new tables, while
+  // old-root requests accepted before it may see either. Every wrong answer is listed and the run goes
+  // on, so that one run shows which phases of the old-root walk fail.
+  localparam logic [7:0] MOVED_ASID = 8'h33;
+  localparam logic [7:0] OTHER_ASID = 8'h44;
+  localparam int         ROOT_WAIT = 2000;     // cycles to answer any request of this run
+
+  int    root_checks = '0;
+  int    root_wrong = '0;
+  string root_first_wrong = "";
+
+  function automatic void root_verdict(bit ok, string what);
+    root_checks++;
+    if (ok)
+      return;
+    root_wrong++;
+    if (root_wrong == 1)
+      root_first_wrong = what;
+    $display("MISMATCH cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void leaf_pair(output logic [31:0] old_pte, output logic [31:0] new_pte);
+    old_pte = random_leaf();
+    do
+      new_pte = random_leaf();
+    while (new_pte[31:10] == old_pte[31:10]);
+  endfunction
+
+  function automatic string old_page_note(response_t got, logic [31:0] old_pte, logic [19:0] vpn, int tag);
+    if (got == expected(old_pte, 0, vpn, tag))
+      return ", the old root's page";
+    return "";
+  endfunction
+
+  function automatic bit expect_new(string what, int port, int tag, logic [19:0] vpn, logic [31:0] old_pte,
+                                    logic [31:0] new_pte);
+    response_t got;
+    response_t want;
+    got = answer_of[port][tag];
+    want = expected(new_pte, 0, vpn, tag);
+    root_verdict(got == want, $sformatf("%s: got %s%s, expected %s", what, describe(got),
+                                        old_page_note(got, old_pte, vpn, tag), describe(want)));
+    return got == want;
+  endfunction
+
+  function automatic void expect_either(string what, int port, int tag, logic [19:0] vpn, logic [31:0] old_pte,
+                                        logic [31:0] new_pte);
+    response_t got;
+    got = answer_of[port][tag];
+    root_verdict(got == expected(old_pte, 0, vpn, tag) || got == expected(new_pte, 0, vpn, tag),
+                 $sformatf("%s: got %s, expected %s or %s", what, describe(got),
+                           describe(expected(old_pte, 0, vpn, tag)), describe(expected(new_pte, 0, vpn, tag))));
+  endfunction
+
+  // An answered tag's records are kept from reuse until the sequence has checked them.
+  function automatic void keep_tag(int port, int tag, bit keep);
+    tag_busy[port][tag] = keep;
+  endfunction
+
+  task automatic send_new_root(logic [19:0] page [2], logic [21:0] new_root, output int tags [2]);
+    for (int k = 0; k < 2; k++)
+      send_in(0, TRANSLATE, page[k], MOVED_ASID, new_root, tags[k]);
+  endtask
+
+  task automatic check_new_root(string what, logic [19:0] page [2], logic [31:0] old_pte [2],
+                                logic [31:0] new_pte [2], int tags [2], output bit right);
+    right = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      wait_answer_within(0, tags[k], ROOT_WAIT, what);
+      right &= expect_new($sformatf("%s, page %05h with the new root", what, page[k]), 0, tags[k], page[k],
+                          old_pte[k], new_pte[k]);
+    end
+  endtask
+
+  // Tags are reused from here on, so every answer of the sequence is checked before this.
+  task automatic ask_again(string what, logic [19:0] page [2], logic [21:0] new_root, logic [31:0] old_pte [2],
+                           logic [31:0] new_pte [2]);
+    response_t response;
+
+    wait_idle();
+    for (int k = 0; k < 2; k++) begin
+      lookup_in(0, page[k], MOVED_ASID, new_root, response);
+      void'(expect_new($sformatf("%s, page %05h with the new root once idle", what, page[k]), 0, response.tag,
+                       page[k], old_pte[k], new_pte[k]));
+    end
+  endtask
+
+  // Sequence A: port 2's walk W, port 0's old-root miss Y held behind it, and port 0's invalidation by
+  // ASID the next cycle. The invalidation overtakes W, and Y walks the old root only after W ends. The
+  // new-root requests Z follow the invalidation's response at swept gaps, so as to meet Y's walk at each
+  // of its phases.
+  string y_phases [4] = '{"before Y walks", "during Y's level-1 read", "during Y's level-0 read",
+                          "after Y's answer"};
+  int    y_phase_runs [4] = '{default: 0};
+  int    y_phase_wrong [4] = '{default: 0};
+  int    y_spacing_low = 1000;
+  int    y_spacing_high = 0;
+
+  task automatic root_change_behind_walk();
+    int          z_gaps [15] = '{0, 1, 2, 3, 4, 6, 8, 12, 16, 20, 25, 30, 40, 50, 60};
+    logic [21:0] old_root;
+    logic [21:0] new_root;
+    logic [19:0] page [2];
+    logic [19:0] walked;
+    logic [31:0] old_pte [2];
+    logic [31:0] new_pte [2];
+    logic [31:0] walked_pte;
+    logic [33:0] y_reads [2];
+    string       what;
+    int          rep;
+    int          w_tag;
+    int          y_tag;
+    int          inval_tag;
+    int          z_tags [2];
+    int          phase;
+    bit          right;
+
+    old_root = new_table();
+    for (int y_offset = 0; y_offset < 6; y_offset++)
+      foreach (z_gaps[g]) begin
+        rep = y_offset * $size(z_gaps) + g;
+        what = $sformatf("A%0d (Y offered %0d after W, Z %0d after the response)", rep, y_offset + 1, z_gaps[g]);
+
+        // Fresh region, both roots mapping its two pages
+        new_root = new_table();
+        page[0] = {10'h100 + 10'(rep), 2'b00, 8'(rep * 3)};
+        page[1] = {10'h100 + 10'(rep), 2'b10, 8'(rep * 3 + 128)};
+        walked = {10'h200 + 10'(rep), 2'b01, 8'(rep * 3 + 64)};
+        for (int k = 0; k < 2; k++) begin
+          leaf_pair(old_pte[k], new_pte[k]);
+          map_page_in(old_root, page[k], old_pte[k]);
+          map_page_in(new_root, page[k], new_pte[k]);
+        end
+        walked_pte = random_leaf();
+        map_page(OTHER_ASID, walked, walked_pte);
+        y_reads[0] = level1_address(old_root, page[0]);
+        y_reads[1] = level0_address(table_in(old_root, page[0]), page[0]);
+        wait_cycles(2);
+
+        // W, then Y and the invalidation back to back on port 0
+        translate(2, walked, OTHER_ASID, w_tag);
+        wait_cycles(y_offset + 1);
+        send_in(0, TRANSLATE, page[0], MOVED_ASID, old_root, y_tag);
+        send(0, BY_ASID, 20'd0, MOVED_ASID, inval_tag);
+        wait_answer_within(0, inval_tag, ROOT_WAIT, what);
+        wait_cycles(z_gaps[g]);
+
+        // Z and the second page of its region, Y's progress taken as Z is accepted
+        keep_tag(0, y_tag, 1'b1);
+        keep_tag(0, inval_tag, 1'b1);
+        send_new_root(page, new_root, z_tags);
+        wait_accepted(0, z_tags[0]);
+        phase = answered[0][y_tag] ? 3 : reads_of(y_reads[1]) > 0 ? 2 : reads_of(y_reads[0]) > 0 ? 1 : 0;
+        check_new_root(what, page, old_pte, new_pte, z_tags, right);
+        y_phase_runs[phase]++;
+        y_phase_wrong[phase] += !right;
+
+        wait_answer_within(2, w_tag, ROOT_WAIT, what);
+        wait_answer_within(0, y_tag, ROOT_WAIT, what);
+        root_verdict(answer_of[2][w_tag] == expected(walked_pte, 0, walked, w_tag),
+                     $sformatf("%s, W on port 2: got %s, expected %s", what, describe(answer_of[2][w_tag]),
+                               describe(expected(walked_pte, 0, walked, w_tag))));
+        expect_either($sformatf("%s, Y with the old root", what), 0, y_tag, page[0], old_pte[0], new_pte[0]);
+        root_verdict(accepted_at[0][inval_tag] < answered_at[2][w_tag],
+                     $sformatf("%s: the invalidation was accepted at %0d, after W's answer at %0d", what,
+                               accepted_at[0][inval_tag], answered_at[2][w_tag]));
+        root_verdict(answered_at[2][w_tag] <= answered_at[0][inval_tag],
+                     $sformatf("%s: the invalidation was answered at %0d, before W's answer at %0d", what,
+                               answered_at[0][inval_tag], answered_at[2][w_tag]));
+        if (accepted_at[0][y_tag] - accepted_at[2][w_tag] < y_spacing_low)
+          y_spacing_low = accepted_at[0][y_tag] - accepted_at[2][w_tag];
+        if (accepted_at[0][y_tag] - accepted_at[2][w_tag] > y_spacing_high)
+          y_spacing_high = accepted_at[0][y_tag] - accepted_at[2][w_tag];
+        keep_tag(0, y_tag, 1'b0);
+        keep_tag(0, inval_tag, 1'b0);
+
+        ask_again(what, page, new_root, old_pte, new_pte);
+        old_root = new_root;
+      end
+  endtask
+
+  // Sequence B: port 0's own old-root walk O, with a waiter on its page or a held miss in its region,
+  // and an invalidation by ASID from port 1 during O's level-1 or level-0 read, since it removes the
+  // ASID's entries of every port. Two requests outstanding use up port 0's credits, so the invalidation
+  // comes from port 0 itself only in the third variant, where O walks alone.
+  string owner_variants [3] = '{"waiter", "held miss", "walk alone"};
+  int    owner_runs [3] = '{default: 0};
+  int    owner_wrong [3] = '{default: 0};
+
+  task automatic root_change_own_walk();
+    int          offsets [4] = '{2, 12, 24, 34};
+    int          gaps [4] = '{0, 3, 20, 45};
+    logic [21:0] old_root;
+    logic [21:0] new_root;
+    logic [19:0] page [2];
+    logic [31:0] old_pte [2];
+    logic [31:0] new_pte [2];
+    string       what;
+    int          variant;
+    int          inval_port;
+    int          owner_tag;
+    int          behind_tag;
+    int          inval_tag;
+    int          z_tags [2];
+    bit          right;
+
+    old_root = new_table();
+    for (int rep = 0; rep < 48; rep++) begin
+      variant = rep % 3;
+      inval_port = variant == 2 ? 0 : 1;
+      what = $sformatf("B%0d (%s, invalidation from port %0d %0d after O's first read, Z %0d after the response)",
+                       rep, owner_variants[variant], inval_port, offsets[(rep / 3) % 4], gaps[rep / 12]);
+
+      new_root = new_table();
+      page[0] = {10'h180 + 10'(rep), 2'b00, 8'(rep * 5 + 7)};
+      page[1] = {10'h180 + 10'(rep), 2'b11, 8'(rep * 5 + 135)};
+      for (int k = 0; k < 2; k++) begin
+        leaf_pair(old_pte[k], new_pte[k]);
+        map_page_in(old_root, page[k], old_pte[k]);
+        map_page_in(new_root, page[k], new_pte[k]);
+      end
+      wait_cycles(2);
+
+      // O and the request behind it, then the invalidation during O's walk
+      send_in(0, TRANSLATE, page[0], MOVED_ASID, old_root, owner_tag);
+      if (variant < 2)
+        send_in(0, TRANSLATE, page[variant], MOVED_ASID, old_root, behind_tag);
+      wait_read(level1_address(old_root, page[0]), 1);
+      wait_cycles(offsets[(rep / 3) % 4]);
+      send(inval_port, BY_ASID, 20'd0, MOVED_ASID, inval_tag);
+      wait_answer_within(inval_port, inval_tag, ROOT_WAIT, what);
+      wait_cycles(gaps[rep / 12]);
+
+      keep_tag(0, owner_tag, 1'b1);
+      if (variant < 2)
+        keep_tag(0, behind_tag, 1'b1);
+      keep_tag(inval_port, inval_tag, 1'b1);
+      send_new_root(page, new_root, z_tags);
+      check_new_root(what, page, old_pte, new_pte, z_tags, right);
+      owner_runs[variant]++;
+      owner_wrong[variant] += !right;
+
+      wait_answer_within(0, owner_tag, ROOT_WAIT, what);
+      expect_either($sformatf("%s, O with the old root", what), 0, owner_tag, page[0], old_pte[0], new_pte[0]);
+      root_verdict(accepted_at[inval_port][inval_tag] < answered_at[0][owner_tag],
+                   $sformatf("%s: the invalidation was accepted at %0d, after O's answer at %0d", what,
+                             accepted_at[inval_port][inval_tag], answered_at[0][owner_tag]));
+      root_verdict(answered_at[0][owner_tag] <= answered_at[inval_port][inval_tag],
+                   $sformatf("%s: the invalidation was answered at %0d, before O's answer at %0d", what,
+                             answered_at[inval_port][inval_tag], answered_at[0][owner_tag]));
+      if (variant < 2) begin
+        wait_answer_within(0, behind_tag, ROOT_WAIT, what);
+        expect_either($sformatf("%s, %s with the old root", what, owner_variants[variant]), 0, behind_tag,
+                      page[variant], old_pte[variant], new_pte[variant]);
+        root_verdict(accepted_at[0][behind_tag] < accepted_at[inval_port][inval_tag],
+                     $sformatf("%s: the invalidation was accepted at %0d, before the %s at %0d", what,
+                               accepted_at[inval_port][inval_tag], owner_variants[variant],
+                               accepted_at[0][behind_tag]));
+        keep_tag(0, behind_tag, 1'b0);
+      end
+      keep_tag(0, owner_tag, 1'b0);
+      keep_tag(inval_port, inval_tag, 1'b0);
+
+      ask_again(what, page, new_root, old_pte, new_pte);
+      old_root = new_root;
+    end
+  endtask
+
+  task automatic run_root_change();
+    string phases;
+    string variants;
+
+    start_up();
+    axi_latency_min = 20;
+    axi_latency_max = 20;
+    root_change_behind_walk();
+    root_change_own_walk();
+    wait_idle();
+
+    phases = $sformatf("%s %0d (%0d wrong)", y_phases[0], y_phase_runs[0], y_phase_wrong[0]);
+    for (int k = 1; k < 4; k++)
+      phases = {phases, $sformatf(", %s %0d (%0d wrong)", y_phases[k], y_phase_runs[k], y_phase_wrong[k])};
+    variants = $sformatf("%s %0d (%0d wrong)", owner_variants[0], owner_runs[0], owner_wrong[0]);
+    for (int k = 1; k < 3; k++)
+      variants = {variants, $sformatf(", %s %0d (%0d wrong)", owner_variants[k], owner_runs[k], owner_wrong[k])};
+    $display("sequence A: Y accepted %0d to %0d cycles after W; Z accepted %s", y_spacing_low, y_spacing_high,
+             phases);
+    $display("sequence B: %s", variants);
+    if (root_wrong > 0)
+      fail($sformatf("%0d of %0d checks failed, first: %s", root_wrong, root_checks, root_first_wrong));
+    finish_run();
+  endtask
+
+  // RUN 13: RANDOM
   task automatic change_tables();
     page_t       page;
     logic [31:0] pte;
@@ -2524,6 +2819,7 @@ module suhail_mmu_tb;
       "megapage":    begin cycle_limit = 14000; run_megapage();    end
       "first_miss":  begin cycle_limit = 20000; run_first_miss();  end
       "registers":   begin cycle_limit = 10000; run_registers();   end
+      "root_change": begin cycle_limit = 80000; run_root_change(); end
       "random":      begin cycle_limit = 14000; run_random();      end
       default:       fail($sformatf("unknown test %s", test));
     endcase
