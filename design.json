@@ -53,8 +53,7 @@
       "+test=megapage",
       "+test=first_miss",
       "+test=registers",
-      "+test=root_change",
-      "+test=random +seed=1"
+          "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

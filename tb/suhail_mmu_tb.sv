@@ -2030,6 +2030,7 @@ module suhail_mmu_tb;
     // Empty TLB and walk cache, as after reset
     invalidate(0, BY_ALL, 20'd0, 8'd0);
     walk_cache_inval();
+    root_change_checks();
     finish_run();
   endtask
 
@@ -2424,7 +2425,7 @@ module suhail_mmu_tb;
     finish_run();
   endtask
 
-  // RUN 12: ROOT CHANGE
+  // RUN 8, CONTINUED: ROOT CHANGE
   // Port 0 moves ASID 0x33 to a new root table and invalidates by that ASID, as Sv32 asks before a root
   // change. Translations accepted after the invalidation's response must come from the new tables, while
   // old-root requests accepted before it may see either. Every wrong answer is listed and the run goes
@@ -2694,11 +2695,10 @@ module suhail_mmu_tb;
     end
   endtask
 
-  task automatic run_root_change();
+  task automatic root_change_checks();
     string phases;
     string variants;
 
-    start_up();
     axi_latency_min = 20;
     axi_latency_max = 20;
     root_change_behind_walk();
@@ -2716,10 +2716,9 @@ module suhail_mmu_tb;
     $display("sequence B: %s", variants);
     if (root_wrong > 0)
       fail($sformatf("%0d of %0d checks failed, first: %s", root_wrong, root_checks, root_first_wrong));
-    finish_run();
   endtask
 
-  // RUN 13: RANDOM
+  // RUN 12: RANDOM
   task automatic change_tables();
     page_t       page;
     logic [31:0] pte;
@@ -2815,11 +2814,10 @@ module suhail_mmu_tb;
       "eviction":    begin cycle_limit = 8000;  run_eviction();    end
       "shared_miss": begin cycle_limit = 26000; run_shared_miss(); end
       "faults":      begin cycle_limit = 6000;  run_faults();      end
-      "inval_walk":  begin cycle_limit = 18000; run_inval_walk();  end
+      "inval_walk":  begin cycle_limit = 98000; run_inval_walk();  end
       "megapage":    begin cycle_limit = 14000; run_megapage();    end
       "first_miss":  begin cycle_limit = 20000; run_first_miss();  end
       "registers":   begin cycle_limit = 10000; run_registers();   end
-      "root_change": begin cycle_limit = 80000; run_root_change(); end
       "random":      begin cycle_limit = 14000; run_random();      end
       default:       fail($sformatf("unknown test %s", test));
     endcase
