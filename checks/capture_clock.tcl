@@ -10,6 +10,7 @@ run_check capture_clock 0ns {
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   read_corner_spef $corners
+  report_worst_slack -min -digits 3
 
   # CAPTURE FLOPS
   # The registers below each copy's two capture gates, found by walking their clock nets up through buffers.

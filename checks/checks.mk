@@ -14,7 +14,7 @@ CHECKS           := copy_separation copy_regions shared_logic outline hold_buffe
 # OWN CHECKS
 # Each script judges the saved databases as they stand and prints one CHECK line. Every check runs even after
 # one fails; a script that dies, times out or prints no line is a FAIL. The figures are gathered in checks.json.
-checks: $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LIB_TYPICAL) $(CHECKS_SPEF)_slow.spef
+checks: $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LIB_TYPICAL) $(if $(filter estimate,$(CHECKS_SPEF)),,$(CHECKS_SPEF)_slow.spef)
 	@mkdir -p $(CHECKS_OUT)/checks
 	@failed=0; \
 	for name in $(CHECKS); do \

@@ -103,8 +103,15 @@ proc read_corners {corners} {
   }
 }
 
+# CHECKS_SPEF=estimate takes placement estimates instead, for a database that is not routed.
 proc read_corner_spef {corners} {
   set prefix [input_file_prefix CHECKS_SPEF]
+  if {$prefix eq "estimate"} {
+    puts "parasitics: placement estimates, not an extraction"
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+    return
+  }
   foreach corner $corners {
     set path ${prefix}_$corner.spef
     if {![file readable $path]} { error "cannot read $path" }
