@@ -27,10 +27,10 @@ outline                   die changed to 1.40:1                        ``FAIL ut
 hold_buffers              4,000 extra hold buffers                     ``FAIL 6.68% 6%``
 clock_skew                placed database with ideal clocks            ``FAIL ideal 0.25ns``
 voted_bits                netlist missing                              ``FAIL error 1250``
-capture_clock             run 075's clock tree database with every     ``FAIL -0.971ns 0ns`` (copy 2 at ss;
-                          macro clock pin moved in front of its delay  copy 0 at ff -0.124 ns); the same database
-                          cells (runs/scripts/bypass_macro_delays.tcl), as built passes with ``+0.045ns``, worst at
-                          read with ``CHECKS_SPEF=estimate``           ff
+capture_clock             run 075's clock tree database with every     ``FAIL -0.971ns 0ns`` (copy 2 at ss,
+                          macro clock pin moved in front of its delay  copy 0 at ff -0.124 ns); the database as
+                          cells (runs/scripts/bypass_macro_delays.tcl) built passes with ``+0.045ns``, worst at
+                          and ``CHECKS_SPEF=estimate``                 ff
 any                       a check stopped by its time-out              ``FAIL exit-124 -``
 check-floorplan chains    placed database of run 006, not stitched     ``FAIL scan_chains: 0 of 17 scan outputs
                                                                        end a chain``
