@@ -963,7 +963,10 @@ with nothing outstanding is an error), that every translation was valid at some
 time after acceptance or was cached before it and not removed by a completed
 invalidation, that no request accepted after an invalidation's response gets a
 translation from before it, and that the invalidation's own response comes
-with its entries gone. They also check that a page has one walk owner at a
+with its entries gone. Software may give the cores' address space a new root
+table and then invalidate; a request accepted before that invalidation's
+response may walk the retired tables, and its walk must leave no TLB or
+walk-cache entry behind it. They also check that a page has one walk owner at a
 time, and that every request can still be answered from every reachable state
 (at two requests in the message model). The pipeline model checks in addition
 that a page is held in one way at most and that a scrub rewrite never restores
@@ -973,7 +976,9 @@ Runs
 ~~~~
 
 Every run has 2 queue entries, one walk at a time and three page-table versions
-a page (no mapping, then two mappings). The pipeline runs hold one set of 2
+a page (no mapping, then two mappings), and all but the two answer runs have
+one change of the root table, which keeps the retired tables for walks that
+still use them. The pipeline runs hold one set of 2
 ways, and the message runs one set a page.
 
 .. list-table::
@@ -987,45 +992,46 @@ ways, and the message runs one set a page.
      - time (s)
    * - ``pipeline``
      - 2 ports, 2 pages, scrubber
-     - 904,660
-     - 2,273,358
-     - 14
+     - 1,496,886
+     - 3,584,810
+     - 17
    * - ``pipeline_ways``
      - 2 ports, 3 pages so that fills evict, no scrubber
-     - 3,531,176
-     - 8,773,016
-     - 57
+     - 5,034,122
+     - 11,788,788
+     - 67
    * - ``pipeline_queue``
      - 3 ports, 2 pages, every port invalidates, no scrubber
-     - 5,055,087
-     - 12,364,401
-     - 97
+     - 7,815,408
+     - 18,383,394
+     - 117
    * - ``pipeline_answer``
      - as ``pipeline_queue``, with the hold on a full queue and waiters
        answered from the walk result
-     - 6,239,895
-     - 14,856,789
-     - 115
+     - 7,916,097
+     - 18,984,087
+     - 114
    * - ``messages``
      - 3 requests, 2 pages in one 4 MiB region, level-1 entry a pointer or a
        megapage, without the answer property
-     - 21,827,820
-     - 64,092,868
-     - 65
+     - 26,153,324
+     - 82,731,764
+     - 116
    * - ``messages_live``
      - 2 requests, with the answer property
-     - 1,868,782
-     - 4,792,653
-     - 24
+     - 2,064,550
+     - 5,472,261
+     - 22
    * - ``messages_answer``
      - as ``messages``, with the hold on a full queue and waiters answered
        from the walk result
-     - 29,287,801
-     - 90,513,294
-     - 95
+     - 28,351,013
+     - 92,459,565
+     - 129
 
-Times are wall-clock with 8 threads while the machine carried other jobs, and
-the same runs took several times less on a quiet machine. At three requests the
+Times are wall-clock with 4 threads while the machine carried other jobs. The
+two answer runs leave the root change out to stay within the limit (with it
+they took 160 s and 159 s). At three requests the
 message model cannot prove within five minutes that every request stays
 answerable, so that property runs at two requests.
 
@@ -1049,6 +1055,9 @@ What the models leave out
   to a port, their rule that a page sits in one way at most stands for the
   entries of one port, and the port match is left to the testbench. The models
   were not changed or run again for it.
+- One root table serves every page, and it changes at most once, after every
+  page is mapped. In the message model the root change and a change of the
+  level-1 pointer do not fall in one run.
 - Resets, initialization and the APB block are left to the testbench.
 
 Decisions
@@ -1068,6 +1077,10 @@ The models settled these rules, each checked by a run above:
 - Invalidation clears, like fills, wait for an open scrub visit of their set.
 - The walker writes no walk-cache entry for an overtaken walk, and a level-1
   read that returns after an invalidation counts as overtaken.
+- Every request queued when an invalidation reaches stage 3 keeps a mark, and
+  a walk for a marked owner is overtaken from its start. Marking only the walk
+  in progress lets a waiter or held miss that replays after the response walk
+  the retired tables, cache their level-1 pointer and fill their leaf.
 - The megapage filter is cleared at the start of a sweep, not at its end.
 - Stopping an overtaken walk's matching, or holding the invalidation's response
   until that walk answers, is each enough for the ordering checks. We keep
@@ -1156,8 +1169,8 @@ trace calls for.
        then a change of the megapage and an invalidation by VA of its other
        page
    * - overtaken walk caches its pointer (``stale_pointer_cached``)
-     - page fault from before a completed invalidation
-     - 16
+     - walk-cache pointer from before a completed invalidation
+     - 11
      - a level-1 pointer changes while a walk's level-1 read is in flight,
        followed by an invalidation by VA and another miss on the page
    * - hold, waiters answered, release through the pipeline
@@ -1175,6 +1188,19 @@ trace calls for.
      - translation from before a completed invalidation
      - 14
      - needs the alternative, as above
+   * - only the walk in progress overtaken, pointer
+       (``queued_miss_caches_pointer``)
+     - walk-cache pointer from before a completed invalidation
+     - 11
+     - ``inval_walk``: a miss queued with the old root, a root change and an
+       invalidation in stage 3, then the queued walk starts after the
+       response
+   * - only the walk owner overtaken, fill (``queued_miss_fills``)
+     - translation from before a completed invalidation
+     - 21 (14 cycles)
+     - ``inval_walk``: a miss held behind a walk with the old root, a root
+       change and an invalidation that overtakes the walk, then a new
+       request after the response
 
 
 Open points

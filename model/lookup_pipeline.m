@@ -6,6 +6,7 @@ const
   VERSIONS : 3;                -- PTE versions, 0 is a PTE with V clear
   INVALIDATORS : 2;            -- ports below this one may invalidate
   SCRUBBING    : true;
+  ROOT_CHANGES : true;         -- false keeps the first root
 
   -- RULE SWITCHES, the shipped values are the design
   MATCH_STAGE           : 3;   -- 1 is the match of the first plan
@@ -16,6 +17,7 @@ const
   ADMIT_BY_CREDIT       : true;  -- a request is admitted only with a queue entry for it
   WAITERS_TAKE_RESULT   : false; -- true answers them from the walk result
   SAME_CYCLE_END        : true;
+  QUEUED_MISS_MARKED    : true;  -- false marks only the walk owner
 
 type
   port_t  : 0..PORTS-1;
@@ -23,6 +25,7 @@ type
   way_t   : 0..WAYS-1;
   entry_t : 0..ENTRIES-1;
   ver_t   : 0..VERSIONS-1;
+  root_t  : 0..1;
   entry_or_none_t : 0..ENTRIES;   -- ENTRIES is none
   way_or_none_t   : 0..WAYS;      -- WAYS is none
 
@@ -34,6 +37,7 @@ type
     kind  : kind_t;
     page  : page_t;
     floor : ver_t;             -- oldest version it may receive, or the fence it sets
+    root  : root_t;            -- TRANSLATE only
   end;
 
   request_t : record
@@ -63,12 +67,13 @@ type
     held  : boolean;           -- stage 3, held at least one cycle
   end;
 
-  queue_state_t : enum { FREE, QUEUED, WALKING, STALE, WAITER, REPLAY, REPLAYING };
+  queue_state_t : enum { FREE, QUEUED, WALKING, WAITER, REPLAY, REPLAYING };
   entry_rec_t : record
-    state : queue_state_t;
-    port  : port_t;
-    page  : page_t;
-    owner : entry_t;           -- WAITER only
+    state     : queue_state_t;
+    port      : port_t;
+    page      : page_t;
+    owner     : entry_t;       -- WAITER only
+    overtaken : boolean;       -- in the queue when an invalidation was in stage 3
   end;
   queue_t : array [entry_t] of entry_rec_t;
 
@@ -115,6 +120,8 @@ type
   machine_t : record
     core   : array [port_t] of core_t;
     ver    : array [page_t] of ver_t;      -- page tables
+    old_ver : array [page_t] of ver_t;     -- tables under the retired root
+    root   : root_t;                       -- root that software has installed
     fence  : array [page_t] of ver_t;      -- set by answered invalidations
     grant  : grant_t;                      -- registered req_ready or replay pick
     last   : port_t;                       -- round-robin position
@@ -164,10 +171,15 @@ end;
 
 -- QUEUE LOOKUPS
 
+function live(q : queue_t; e : entry_t) : boolean;
+begin
+  return (q[e].state = QUEUED | q[e].state = WALKING) & !q[e].overtaken;
+end;
+
 function find_owner(q : queue_t; page : page_t) : entry_or_none_t;
 begin
   for e : entry_t do
-    if (q[e].state = QUEUED | q[e].state = WALKING) then
+    if live(q, e) then
       if q[e].page = page then
         return e;
       end;
@@ -291,6 +303,9 @@ begin
   n.queue[slot].port := req.port;
   n.queue[slot].page := req.page;
   undefine n.queue[slot].owner;
+  if !req.replay then
+    n.queue[slot].overtaken := false;
+  end;
   if owner = ENTRIES then
     n.queue[slot].state := QUEUED;
   elsif owner = ended & SAME_CYCLE_END then
@@ -320,6 +335,20 @@ ruleset page : page_t do
     m.ver[page] < VERSIONS - 1
   ==>
   begin
+    m.ver[page] := m.ver[page] + 1;
+  end;
+end;
+
+-- Software builds new tables and installs their root. The retired tables stay
+-- in memory for walks that carry the old root. The change waits for a mapping
+-- of every page in both tables, which keeps the state space small.
+rule "root changes"
+  ROOT_CHANGES & m.root = 0 & forall page : page_t do m.ver[page] = VERSIONS - 2 end
+==>
+begin
+  m.root := 1;
+  for page : page_t do
+    m.old_ver[page] := m.ver[page];
     m.ver[page] := m.ver[page] + 1;
   end;
 end;
@@ -380,7 +409,7 @@ ruleset memory_answers : boolean; differ : boolean do
           end;
         end;
       end;
-      if m.walker.stale then
+      if m.walker.stale & m.inval.state != V_IDLE then
         n.inval.walk := false;
       end;
       undefine n.walker;
@@ -427,15 +456,22 @@ ruleset memory_answers : boolean; differ : boolean do
     -- WALKER
     if memory_answers then
       n.walker.state := W_DONE;
-      n.walker.ver := m.ver[m.walker.page];
+      if m.core[m.queue[m.walker.entry].port].root = m.root then
+        n.walker.ver := m.ver[m.walker.page];
+      else
+        n.walker.ver := m.old_ver[m.walker.page];
+      end;
     end;
-    if m.walker.state = W_IDLE then
+
+    -- A start in the cycle of an invalidation in stage 3 would miss the mark
+    -- that the invalidation sets, so the walker waits a cycle.
+    if m.walker.state = W_IDLE & !(m.s3.full & m.s3.req.kind = INVALIDATE) then
       pick := find_state(m.queue, QUEUED);
       if pick != ENTRIES then
         n.walker.state := W_BUSY;
         n.walker.entry := pick;
         n.walker.page := m.queue[pick].page;
-        n.walker.stale := false;
+        n.walker.stale := m.queue[pick].overtaken;
         n.queue[pick].state := WALKING;
       end;
     end;
@@ -501,13 +537,31 @@ ruleset memory_answers : boolean; differ : boolean do
             n.walker.stale := true;
             undefine n.fill;
             n.fill.phase := F_NONE;
-            n.queue[m.walker.entry].state := STALE;
+            n.queue[m.walker.entry].overtaken := true;
+          end;
+
+          -- Every queued request may carry a root that software has since
+          -- replaced, so each is marked and walks overtaken if it becomes an owner.
+          -- Without that, only the owner is marked, started or not.
+          if QUEUED_MISS_MARKED then
             for e : entry_t do
-              if n.queue[e].state = WAITER then
-                if n.queue[e].owner = m.walker.entry then
-                  n.queue[e].state := REPLAY;
-                  undefine n.queue[e].owner;
-                end;
+              if n.queue[e].state != FREE then
+                n.queue[e].overtaken := true;
+              end;
+            end;
+          elsif m.walker.state = W_IDLE then
+            pick := find_state(n.queue, QUEUED);
+            if pick != ENTRIES then
+              n.queue[pick].overtaken := true;
+            end;
+          end;
+
+          -- release waiters of marked owners
+          for e : entry_t do
+            if n.queue[e].state = WAITER then
+              if !live(n.queue, n.queue[e].owner) then
+                n.queue[e].state := REPLAY;
+                undefine n.queue[e].owner;
               end;
             end;
           end;
@@ -583,6 +637,7 @@ ruleset memory_answers : boolean; differ : boolean do
       n.core[m.grant.port].state := WAIT;
       if m.core[m.grant.port].kind = TRANSLATE then
         n.core[m.grant.port].floor := m.fence[m.core[m.grant.port].page];
+        n.core[m.grant.port].root := m.root;
       else
         n.core[m.grant.port].floor := m.ver[m.core[m.grant.port].page];
       end;
@@ -718,6 +773,7 @@ begin
   for p : port_t do
     idle_core(m.core[p]);
   end;
+  m.root := 0;
   for page : page_t do
     m.ver[page] := 0;
     m.fence[page] := 0;
@@ -746,9 +802,7 @@ end;
 
 invariant "one walk owner per page"
   forall e : entry_t do forall f : entry_t do
-    (e != f & (m.queue[e].state = QUEUED | m.queue[e].state = WALKING)
-            & (m.queue[f].state = QUEUED | m.queue[f].state = WALKING))
-      -> m.queue[e].page != m.queue[f].page
+    (e != f & live(m.queue, e) & live(m.queue, f)) -> m.queue[e].page != m.queue[f].page
   end end;
 
 invariant "a page is held in one way at most"
@@ -759,9 +813,13 @@ invariant "a page is held in one way at most"
 invariant "waiters wait on a live owner of their page"
   forall e : entry_t do
     m.queue[e].state = WAITER
-      -> ((m.queue[m.queue[e].owner].state = QUEUED | m.queue[m.queue[e].owner].state = WALKING)
-          & m.queue[m.queue[e].owner].page = m.queue[e].page)
+      -> (live(m.queue, m.queue[e].owner) & m.queue[m.queue[e].owner].page = m.queue[e].page)
   end;
+
+invariant "a walk is overtaken exactly when its owner is marked"
+  m.walker.state != W_IDLE
+    -> (m.queue[m.walker.entry].state = WALKING
+        & m.queue[m.walker.entry].overtaken = m.walker.stale);
 
 liveness "every outstanding request is answered"
   forall p : port_t do m.core[p].state != WAIT end;
@@ -780,6 +838,10 @@ cover "fill evicts a valid way"
 
 cover "invalidation waits for an overtaken walk"
   m.inval.state = V_WAIT & m.inval.walk;
+
+cover "walk with a retired root after the invalidation's response"
+  !ROOT_CHANGES | m.walker.state = W_BUSY & m.walker.stale & m.inval.state = V_IDLE
+    & m.core[m.queue[m.walker.entry].port].root != m.root;
 
 cover "fill waits on a scrub visit"
   !SCRUBBING | m.fill.phase = F_WAIT & m.scrub.phase = S_REWRITE;

@@ -5,6 +5,7 @@ const
   DEPTH   : 2;                 -- lookup pipeline, stage 1 to stage 3
   IDS     : 3;                 -- translation identities, 0 is a PTE with V clear
   PROVE_ANSWERS : false;       -- proved at two requests, too slow at three
+  ROOT_CHANGES  : true;        -- false keeps the first root
 
   -- RULE SWITCHES, the shipped values are the design
   FAULT_RELEASES_WAITERS   : true;
@@ -18,12 +19,14 @@ const
   WAITERS_TAKE_RESULT      : false;   -- true answers them from the walk result
   HELD_MISS_REPLAYS        : false;   -- true, with the hold, replays a held miss
   RELEASE_BEFORE_INVAL     : true;
+  QUEUED_MISS_MARKED       : true;    -- false marks only the walk in progress
 
 type
   who_t   : scalarset(REQUESTS);   -- a port and tag
   page_t  : 0..PAGES-1;
   entry_t : 0..ENTRIES-1;
   id_t    : 0..IDS-1;
+  root_t  : 0..1;
   slot_t  : 0..DEPTH-1;
   count_t : 0..DEPTH;
   entry_or_none_t : 0..ENTRIES;   -- ENTRIES is none
@@ -38,6 +41,7 @@ type
     kind  : kind_t;
     page  : page_t;
     floor : array [page_t] of id_t;   -- oldest identity it may receive, or the fences it sets
+    root  : root_t;                   -- TRANSLATE only
   end;
 
   tlb_entry_t : record
@@ -61,12 +65,13 @@ type
     early  : boolean;                 -- read the TLB before the fill now in progress
   end;
 
-  queue_state_t : enum { FREE, QUEUED, WALKING, STALE, FILLING, WAITER, REPLAY, REPLAYING };
+  queue_state_t : enum { FREE, QUEUED, WALKING, FILLING, WAITER, REPLAY, REPLAYING };
   entry_rec_t : record
-    state : queue_state_t;
-    who   : who_t;
-    page  : page_t;
-    owner : entry_t;
+    state     : queue_state_t;
+    who       : who_t;
+    page      : page_t;
+    owner     : entry_t;
+    overtaken : boolean;              -- in the queue when an invalidation was in stage 3
   end;
   queue_t : array [entry_t] of entry_rec_t;
 
@@ -96,8 +101,9 @@ var
   core     : array [who_t] of core_t;
   mode     : mode_t;
   id       : array [page_t] of id_t;      -- translation identity now in the page tables
-  old_id   : array [page_t] of id_t;      -- last identity under the replaced pointer
+  old_id   : array [page_t] of id_t;      -- last identity under the replaced pointer or root
   pointer  : 0..1;                        -- pointer version
+  root     : root_t;                      -- root that software has installed
   fence    : array [page_t] of id_t;
   tlb      : array [page_t] of tlb_entry_t;
   filter   : boolean;                     -- the region may hold megapage pieces
@@ -155,15 +161,18 @@ begin
   end;
 end;
 
-function matchable(s : queue_state_t) : boolean;
+-- A filled owner matches until its fill is released, marked or not.
+function matchable(e : entry_t) : boolean;
 begin
-  return s = QUEUED | s = WALKING | s = FILLING | (s = STALE & !OVERTAKEN_STOPS_MATCHING);
+  return queue[e].state = FILLING
+       | ((queue[e].state = QUEUED | queue[e].state = WALKING)
+          & (!queue[e].overtaken | !OVERTAKEN_STOPS_MATCHING));
 end;
 
 function find_owner(page : page_t) : entry_or_none_t;
 begin
   for e : entry_t do
-    if matchable(queue[e].state) then
+    if matchable(e) then
       if queue[e].page = page then
         return e;
       end;
@@ -190,6 +199,11 @@ end;
 function filling() : boolean;
 begin
   return exists e : entry_t do queue[e].state = FILLING end;
+end;
+
+function walk_root() : root_t;
+begin
+  return core[queue[walker.entry].who].root;
 end;
 
 function credit() : boolean;
@@ -254,6 +268,10 @@ begin
     if covers(c.kind, c.page, p) then
       if tlb[p].valid then
         assert tlb[p].id >= c.floor[p] "invalidation answered with an old entry in place";
+      end;
+      if cache.valid then
+        assert ((cache.pointer = pointer) ? id[p] : old_id[p]) >= c.floor[p]
+          "walk-cache pointer from before a completed invalidation";
       end;
       if fence[p] < c.floor[p] then
         fence[p] := c.floor[p];
@@ -323,6 +341,24 @@ begin
   end;
 end;
 
+-- Software builds new tables and installs their root. The retired tables stay
+-- in memory for walks that carry the old root. The change waits for a mapping
+-- of every page in both tables, which keeps the state space small.
+rule "root changes"
+  ROOT_CHANGES & root = 0 & (mode = MEGA | pointer = 0)
+  & forall p : page_t do id[p] = IDS - 2 end
+==>
+begin
+  root := 1;
+  if mode = POINTER then
+    pointer := 1;
+  end;
+  for p : page_t do
+    old_id[p] := id[p];
+    id[p] := id[p] + 1;
+  end;
+end;
+
 rule "megapage PTE changes"
   mode = MEGA & id[0] < IDS - 1
 ==>
@@ -349,11 +385,17 @@ ruleset w : who_t; k : kind_t; page : page_t do
     core[w].state := WAIT;
     core[w].kind := k;
     core[w].page := page;
-    for q : page_t do
-      if core[w].kind = TRANSLATE then
-        core[w].floor[q] := fence[q];
-      else
-        core[w].floor[q] := id[q];
+
+    -- Only the floors that the response checks are kept, so that requests
+    -- differing in the others share a state.
+    if k = TRANSLATE then
+      core[w].floor[page] := fence[page];
+      core[w].root := root;
+    else
+      for q : page_t do
+        if covers(k, page, q) then
+          core[w].floor[q] := id[q];
+        end;
       end;
     end;
     it.held := false;
@@ -453,6 +495,9 @@ begin
       queue[slot].who := it.who;
       queue[slot].page := it.page;
       undefine queue[slot].owner;
+      if !it.replay then
+        queue[slot].overtaken := false;
+      end;
       if it.held & HELD_MISS_REPLAYS then
         queue[slot].state := REPLAY;
       elsif owner = ENTRIES then
@@ -492,17 +537,29 @@ begin
   if walker.state != W_IDLE & walker.state != W_FILLED then
     walker.stale := true;
     inval.walk := INVAL_WAITS_FOR_WALK;
-    if queue[walker.entry].state != WALKING & queue[walker.entry].state != STALE then
+    if queue[walker.entry].state != WALKING then
       error "walk in progress without a walking entry";
     end;
-    queue[walker.entry].state := STALE;
-    if OVERTAKEN_STOPS_MATCHING then
-      for e : entry_t do
-        if queue[e].state = WAITER then
-          if queue[e].owner = walker.entry then
-            queue[e].state := REPLAY;
-            undefine queue[e].owner;
-          end;
+    queue[walker.entry].overtaken := true;
+  end;
+
+  -- Every queued request may carry a root that software has since replaced,
+  -- so each is marked and walks overtaken if it becomes an owner.
+  if QUEUED_MISS_MARKED then
+    for e : entry_t do
+      if queue[e].state != FREE then
+        queue[e].overtaken := true;
+      end;
+    end;
+  end;
+
+  -- release waiters of marked owners
+  if OVERTAKEN_STOPS_MATCHING then
+    for e : entry_t do
+      if queue[e].state = WAITER then
+        if !matchable(queue[e].owner) then
+          queue[e].state := REPLAY;
+          undefine queue[e].owner;
         end;
       end;
     end;
@@ -578,7 +635,7 @@ ruleset e : entry_t do
     undefine walker;
     walker.entry := e;
     walker.page := queue[e].page;
-    walker.stale := false;
+    walker.stale := queue[e].overtaken;
     if cache.valid then
       walker.state := W_LEVEL0;
       walker.pointer := cache.pointer;
@@ -589,7 +646,8 @@ ruleset e : entry_t do
 end;
 
 -- The level-1 read is sampled when memory answers and taken later, so an
--- invalidation can fall between. Level-0 data is taken as it is sampled.
+-- invalidation can fall between. Level-0 data is taken as it is sampled. A root
+-- change needs pointer 0, so the retired root's level-1 entry holds pointer 0.
 ruleset bad : boolean do
   rule "memory answers the level-1 read"
     walker.state = W_LEVEL1 & !level1.full
@@ -599,9 +657,9 @@ ruleset bad : boolean do
     level1.bad := bad;
     if !bad then
       if mode = MEGA then
-        level1.id := id[walker.page];
+        level1.id := (walk_root() = root) ? id[walker.page] : old_id[walker.page];
       else
-        level1.pointer := pointer;
+        level1.pointer := (walk_root() = root) ? pointer : 0;
       end;
     end;
   end;
@@ -647,6 +705,7 @@ ruleset bad : boolean do
       walker.id := (walker.pointer = pointer) ? id[walker.page] : old_id[walker.page];
       walker.result := (walker.id = 0) ? PAGE_FAULT : LEAF;
     end;
+    undefine walker.pointer;
   end;
 end;
 
@@ -662,8 +721,8 @@ var e : entry_t; it : item_t;
 begin
   e := walker.entry;
   if walker.stale then
-    if queue[e].state != STALE then
-      error "overtaken walk result for an entry that is not stale";
+    if queue[e].state != WALKING | !queue[e].overtaken then
+      error "overtaken walk result for an entry that is not marked";
     end;
     answer(queue[e].who, queue[e].page, walker.result,
            (walker.result = ACCESS_FAULT) ? 0 : walker.id);
@@ -746,6 +805,7 @@ ruleset start_mode : mode_t do
     end;
     mode := start_mode;
     pointer := 0;
+    root := 0;
     for p : page_t do
       id[p] := 0;
       undefine old_id[p];
@@ -775,15 +835,19 @@ end;
 
 invariant "one walk owner per page"
   forall e : entry_t do forall f : entry_t do
-    (e != f & matchable(queue[e].state) & matchable(queue[f].state))
+    (e != f & matchable(e) & matchable(f))
       -> queue[e].page != queue[f].page
   end end;
 
 invariant "waiters wait on a live owner of their page"
   forall e : entry_t do
     queue[e].state = WAITER
-      -> (matchable(queue[queue[e].owner].state) & queue[queue[e].owner].page = queue[e].page)
+      -> (matchable(queue[e].owner) & queue[queue[e].owner].page = queue[e].page)
   end;
+
+invariant "a walk is overtaken exactly when its owner is marked"
+  (walker.state = W_LEVEL1 | walker.state = W_LEVEL0 | walker.state = W_DONE)
+    -> (queue[walker.entry].state = WALKING & queue[walker.entry].overtaken = walker.stale);
 
 invariant "a megapage piece is marked in the filter or not yet swept"
   MEGAPAGE_FILTER -> forall p : page_t do
@@ -803,6 +867,9 @@ cover "fault answers a waiter"
 
 cover "overtaken walk with a replaying waiter"
   REQUESTS < 3 | walker.state != W_IDLE & walker.stale & exists e : entry_t do queue[e].state = REPLAY end;
+
+cover "walk with a retired root after the invalidation's response"
+  !ROOT_CHANGES | walker.state = W_LEVEL1 & walker.stale & inval.state = V_IDLE & walk_root() != root;
 
 cover "walk through a cached pointer"
   walker.state = W_LEVEL0 & cache.valid;

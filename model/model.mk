@@ -21,14 +21,14 @@ pipeline_ways_SET      := PAGES=3 SCRUBBING=false
 pipeline_queue_SOURCE  := $(PIPELINE)
 pipeline_queue_SET     := PORTS=3 SCRUBBING=false INVALIDATORS=3
 pipeline_answer_SOURCE := $(PIPELINE)
-pipeline_answer_SET    := PORTS=3 SCRUBBING=false INVALIDATORS=3 \
+pipeline_answer_SET    := PORTS=3 SCRUBBING=false INVALIDATORS=3 ROOT_CHANGES=false \
                           ADMIT_BY_CREDIT=false WAITERS_TAKE_RESULT=true
 messages_SOURCE        := $(MESSAGES)
 messages_SET           :=
 messages_live_SOURCE   := $(MESSAGES)
 messages_live_SET      := REQUESTS=2 PROVE_ANSWERS=true
 messages_answer_SOURCE := $(MESSAGES)
-messages_answer_SET    := ADMIT_BY_CREDIT=false WAITERS_TAKE_RESULT=true
+messages_answer_SET    := ADMIT_BY_CREDIT=false WAITERS_TAKE_RESULT=true ROOT_CHANGES=false
 
 # BROKEN RULES
 # Each must fail, and with the message given. One thread keeps the search
@@ -38,7 +38,8 @@ MODEL_BROKEN := match_in_cycle_1 fill_split tag_after_lookup fill_during_scrub \
                 clear_during_scrub fill_during_clear hold_with_replay orphan_waiter \
                 fault_keeps_waiters overtaken_walk_matches megapage_one_set \
                 filter_cleared_at_end stale_pointer_cached release_in_pipeline \
-                replay_held_miss filled_owner_outlives_fence
+                replay_held_miss filled_owner_outlives_fence queued_miss_caches_pointer \
+                queued_miss_fills
 
 match_in_cycle_1_SOURCE := $(PIPELINE)
 match_in_cycle_1_SET    := MATCH_STAGE=1
@@ -103,6 +104,15 @@ replay_held_miss_EXPECT := deadlock
 filled_owner_outlives_fence_SOURCE := $(MESSAGES)
 filled_owner_outlives_fence_SET    := ADMIT_BY_CREDIT=false WAITERS_TAKE_RESULT=true RELEASE_BEFORE_INVAL=false
 filled_owner_outlives_fence_EXPECT := translation from before a completed invalidation
+
+queued_miss_caches_pointer_SOURCE := $(MESSAGES)
+queued_miss_caches_pointer_SET    := QUEUED_MISS_MARKED=false
+queued_miss_caches_pointer_EXPECT := walk-cache pointer from before a completed invalidation
+
+queued_miss_fills_SOURCE := $(PIPELINE)
+queued_miss_fills_SET    := PORTS=3 SCRUBBING=false INVALIDATORS=3 ADMIT_BY_CREDIT=false \
+                            WAITERS_TAKE_RESULT=true QUEUED_MISS_MARKED=false
+queued_miss_fills_EXPECT := translation from before a completed invalidation
 
 # TOOLS
 
