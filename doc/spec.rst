@@ -1055,6 +1055,9 @@ What the models leave out
   to a port, their rule that a page sits in one way at most stands for the
   entries of one port, and the port match is left to the testbench. The models
   were not changed or run again for it.
+- In the models, waiters of a marked owner replay when the invalidation
+  passes stage 3 rather than at the walk's end, and an owner whose fill has
+  begun keeps matching when it is marked.
 - One root table serves every page, and it changes at most once, after every
   page is mapped. In the message model the root change and a change of the
   level-1 pointer do not fall in one run.
