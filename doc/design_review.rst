@@ -446,9 +446,14 @@ a change that the plan asked for and that the macro model rules out.
        drives dout unknown. The Liberty has no arc from that edge, so static
        timing cannot see a capture clock that arrives after the macro's.
      - major
-     - The capture flops must be clocked no later than their macro. Open: the
-       clock tree does not yet hold this, and no check measures it.
-     - open
+     - The capture flops must be clocked no later than their macro. The
+       clock balance delays each macro clock pin until it is 0.10 ns after
+       the latest capture flop at ss on the placement estimate, and the own
+       check ``capture_clock`` measures the margin at ss, tt and ff on the
+       routed database's extraction.
+     - ``capture_clock`` (open: run 075's global route stage upsized the
+       delay cells of copy 2's macro pins, which the fences had placed up to
+       680 um away, and its estimate read -0.095 ns at ss)
    * - 40
      - Request stages 2 and 3 and the own capture are not voted, against the
        requirements' rule that every state flop loads the voted next value.
@@ -780,3 +785,32 @@ status names the run that covers the fix.
        region's fixed area.
      - run 059 (global route of the placed database: 1,790 against 3,836
        for run 053's placement, with the new RTL of row 69 as well)
+
+RTL fault found after the freeze
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by (status)
+   * - 72
+     - A miss queued behind another port's walk when its core invalidates by
+       ASID for a new root replays after the invalidation's response, becomes
+       a live walk owner and walks the old root. Its leaf fills the TLB and
+       its level-1 pointer the walk cache, and a new-root request of the same
+       page, sent after the response, gets the old page. Only the walk in
+       progress at the invalidation was marked as overtaken.
+     - critical
+     - Every queue entry keeps a voted mark set when an invalidation reaches
+       stage 3 and cleared when a new operation takes the entry. A walk whose
+       owner is marked starts overtaken: it fills nothing, caches no pointer
+       and takes no new misses. The mark replaces the walk's live bit, so the
+       count is 1,000 voted bits a copy.
+     - bench run ``inval_walk`` (fails with 488 of 1,120 checks on the RTL
+       before the fix, passes after it); model runs and the broken rules
+       ``queued_miss_caches_pointer`` and ``queued_miss_fills``
