@@ -22,8 +22,8 @@ slack is the ECO's own report after its route, on placement parasitics.
 Runs 070 and 071 give the repair stage's slack after its timing repair, on
 the extracted route with estimates for the nets that it changed (run 070:
 its third trial), and the DRC column the detailed router's count where the
-run was stopped. Run 073's TNS is sign-off's sum over the failing endpoints
-at ss.
+run was stopped. The TNS of runs 073 and 075 is sign-off's sum over the
+failing endpoints at ss.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
 run stage        source                       WNS (ns) TNS (ns) hold  overflow DRC     area (mm2) record
@@ -104,4 +104,5 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 072 flight ECO   run 069's base, 850bff3      stopped  --       --    --       --      --         post-route-repair.rst
 073 sign-off     9b3467f clean, clock drivers -2.20    -638     +0.09 --       0       --         clock-drivers.rst
 074 antennas     run 073's route, diodes      --       --       --    --       --      --         clock-drivers.rst
+075 sign-off     102b1d0 clean, queue marks   -2.16    -918     +0.08 3,215    0       0.674      root-change.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
