@@ -48,8 +48,3 @@ set_output_delay {*}$core -min 0.0 $core_out
 set_output_delay {*}$core -max 16.0 $core_out
 
 source constraints/crossings.sdc
-
-# SCAN ENABLE INTO THE PCLK CHAINS
-# The pclk chains' scan muxes take scan_en as the clk chains' do, so its crossing into them is bounded to the
-# 40 ns shift period instead of the core period that bounds the handshakes.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
