@@ -13,15 +13,16 @@ flight stepping's tighter hold and transition limits, with the same outline,
 pins, macros, clock tree and function.
 
 No revision is signed off yet. Release 1.0 (run 053, ``make signoff`` of
-commit e897b0b from a clean clone) is the tagged pair. Run 073 (runs/clock-drivers.rst: ``make signoff``'s
-two branches in a clean clone, with every stage from the global route on
-built from commit 9b3467f, and the RTL of ed24e43) is the newest pair.
-Routing, DRC and LVS pass at sign-off in both revisions. The base misses
-setup by 2.20 ns and the flight by 4.90 ns; both fail their antenna and
-electrical checks and the mutants, and the flight also fails clock slew
-on 7 pins, while the base's clock check passes. Both netlists pass
-sign-off's netlist checks, and hold passes at every corner in both. The
-items below give run 069's figures where they say so.
+commit e897b0b from a clean clone) is the tagged pair. Run 075
+(runs/root-change.rst: the flow from commit 102b1d0 in a clean clone, with
+the RTL of 116c224) is the newest pair. Routing, DRC and LVS pass at
+sign-off in both revisions. The base misses setup by 2.16 ns and the flight
+by 4.39 ns; both fail their antenna and electrical checks, the control
+mutants and clock slew on 3 pins. Both netlists pass sign-off's netlist
+checks, and hold passes at every corner in both. The own capture's flops
+are clocked up to 0.242 ns after copy 2's macros at ss (own check
+``capture_clock``), which the dout hold forbids. The items below give
+earlier runs' figures where they say so.
 Every figure below comes from the constraints and limits that the block is
 built to, unless a run is named.
 
@@ -265,20 +266,23 @@ and resized cells.
 Open items
 ----------
 
-- Neither revision has passed sign-off. In run 069 both route clean, pass
-  DRC and LVS, and miss setup (base -1.76 ns, flight -5.08 ns); the base's
-  global route overflows by 3,301 after the tree, which the detailed router
-  resolves, and the stripe cuts carry 70.9% and 69.8% of their tracks
+- Neither revision has passed sign-off. In run 075 both route clean, pass
+  DRC and LVS, and miss setup (base -2.16 ns, flight -4.39 ns); the base's
+  global route overflows by 3,215 after the tree, which the detailed router
+  resolves, and the stripe cuts carry 71.0% and 70.0% of their tracks
   against 70%. The figures and causes stand in signoff/pending and
-  runs/macro-detours.rst.
-- The flight ECO of run 069 changed 1.93% of the instances and held every
-  frozen cell, but its full reroute left 1,052 pins over its 1.0 ns
-  transition limit at ss; run 073's left 1,097. The ECO still routes every
-  signal wire again, now with the route stage's box guides.
-- The own check reads 0.241 ns of clock skew between copies on run 073's
-  base (0.199 ns in run 069), and sign-off's port skew passes; the base's
-  clock slew passes, and the flight's is 166.85 ps on 7 pins (run 073).
-- Antennas: 449 nets over the ratio in run 073's base and 452 in its flight.
+  runs/root-change.rst.
+- The flight ECO of run 075 changed 2.07% of the instances and held the
+  frozen cells, but 253 of the base's clock wires differ in it, and 1,159
+  pins are over its 1.0 ns transition limit at ss. The ECO keeps the
+  untouched clock nets' wires and routes every other signal wire again.
+- In the shift mode, ``scan_en`` into the pclk chains misses the 12 ns
+  crossing bound by 17.3 ns at ss (signoff/pending).
+- The own check reads 0.572 ns of clock skew between branches on run
+  075's extracted base (0.241 ns on placement estimates in run 073), and
+  sign-off's port skew passes. Clock slew is 158.37 ps at tt on 3 pins in
+  both revisions of run 075.
+- Antennas: 399 nets over the ratio in run 075's base and 414 in its flight.
 - The timing models are written from the func SDC, whose
   ``set_driving_cell`` on the clock ports counts into every arc of the model.
 - Static IR drop is 0.209% in run 053's base with met4 straps at 217.12 um.

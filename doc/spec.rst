@@ -1209,11 +1209,13 @@ trace calls for.
 Open points
 -----------
 
-- The RTL of commit ed24e43 has 997 voted bits a copy. Run 064 built it to
-  GDS (make signoff of commit 3794890): the stripe cuts carry 70.9% and 69.8%
-  of their usable tracks by this specification's count, against 70%, and the
-  global route overflows by 3,484 after the tree. The detailed route leaves
-  five read-data nets of port 1 running through an SRAM, whose ``dout1``
-  pins face the die's edge in both macro bands.
+- The RTL of commit 116c224 has 1,000 voted bits a copy. Run 075 built it
+  to GDS: the stripe cuts carry 71.0% and 70.0% of their usable tracks by
+  this specification's count, against 70%, and the global route overflows by
+  3,215 after the tree, which the detailed route resolves.
+- The macro clock pins of copy 2 arrive up to 0.242 ns before its latest
+  capture flop in run 075 (own check ``capture_clock``): the balance's delay
+  cells sit in the copy's fence far from the pins, and the global route
+  stage upsizes some of them.
 - The outline was sized at cb6fb20 for a larger netlist; the current one
-  starts at 44.84% utilization in it, against 46% +-1 (runs 060 and 064).
+  starts at 44.87% utilization in it, against 46% +-1 (run 075).

@@ -95,3 +95,42 @@ and the refill flops' earliest at 5.638 ns (0.508 ns between copies).
 Sign-off's worst setup path still starts behind a gated branch: a flop of
 copy 0's own capture clocked at 5.86 ns feeds a chunk flag of another copy
 clocked at 5.20 ns.
+
+The shift mode's ``scan_en`` paths into the pclk chains stay under the 12 ns
+bound of the clock crossings and miss it by 17.3 ns at ss: the core clock's
+latency and the ``scan_en`` tree take 12.7 ns before the 16 ns input delay.
+A 40 ns bound for them (bd50840) failed sign-off's sdc check, which holds
+``set_max_delay`` to 12 ns in every mode (``set_max_delay: 40 (at most
+12)``, in a continuous-integration run of 481af0b and in the first sign-off
+of the flight), and a false path from clk failed its crossing rule (``no
+bound on the paths to u_copy0/apb_prdata_o[0]$_DFF_PN0_/SCE and 164 more``,
+an early run in a scratch clone). The bound was taken out again (f767279),
+and the miss is listed with a ``tool:`` reason.
+
+Flight
+------
+
+The ECO (2,614 s) resized 920 cells and added 155, 2.07% of the base's
+52,050 (own check ``eco_changes``). It kept 1,944 clock wires, destroyed
+the wires of the 42 clock nets whose pins it changed and of every other
+signal net, and the detailed route ended clean after 17 iterations. The own
+check ``frozen_cells`` still finds 253 of 1,986 clock wires changed, so the
+router also changed kept clock wires; this was not traced. Sign-off's frozen
+check (cells, places, sinks) passes.
+
+======================================== ================= =================
+figure                                   run 073 flight    run 075 flight
+======================================== ================= =================
+setup at ss (ns), endpoints              -4.90, 1,015      -4.39, 1,293
+output setup at ss (ns)                  -2.59             -2.40
+hold with 60 ps (ns)                     +0.072            +0.059
+transition misses over 1.0 ns: ss, tt    1,097, 98         1,159, 142
+clock slew at tt                         166.85 ps, 7 pins 158.52 ps, 3 pins
+nets over the antenna ratio              452               414
+clock wires changed (own check)          not measured      253 of 1,986
+clock skew between copies (own check)    0.241 (estimate)  0.595 (extracted)
+macro clock against capture (own check)  not measured      -0.212 ns at ss
+======================================== ================= =================
+
+Both revisions pass routing, DRC, LVS, equiv, rtl, gatesim and IR at
+sign-off, and the scan shift and reset simulations pass on both netlists.
