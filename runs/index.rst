@@ -104,5 +104,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 072 flight ECO   run 069's base, 850bff3      stopped  --       --    --       --      --         post-route-repair.rst
 073 sign-off     9b3467f clean, clock drivers -2.20    -638     +0.09 --       0       --         clock-drivers.rst
 074 antennas     run 073's route, diodes      --       --       --    --       --      --         clock-drivers.rst
-075 sign-off     102b1d0 clean, queue marks   -2.16    -918     +0.08 3,215    0       0.674      root-change.rst
+075 sign-off     102b1d0 clean, queue marks   -2.16    -918     +0.07 3,215    0       0.674      root-change.rst
+075 flight ECO   run 075's base, 102b1d0      -4.39    -897     +0.06 --       0       --         root-change.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================

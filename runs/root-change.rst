@@ -17,8 +17,7 @@ The same layout carries four more changes:
 - The clock balance delays each macro clock pin until it is 0.10 ns after
   the latest flop that takes the macro's dout (6c2c64c, 102b1d0), and the own
   check ``capture_clock`` measures that margin at ss, tt and ff.
-- The shift mode times ``scan_en`` (2479c04), and bounds it into the pclk
-  chains to the 40 ns shift period (bd50840).
+- The shift mode times ``scan_en`` (2479c04).
 - The flight ECO keeps the base's clock wires (1d0478d), and ``frozen_cells``
   compares them.
 - The own checks read their database's extraction (31dcbee), and the
@@ -50,12 +49,12 @@ Layout
 
 Run 075 built synthesis to GDS from 102b1d0 in a clean clone on 8 threads
 (the stages to placement from a202ab9, whose stage inputs are the same). The
-sign-off branches ran in a clean clone of 5e08313, with the build linked in;
-the commits between change no stage input. A first sign-off of the base at
-7a9e759 found the shift mode's ``scan_en`` paths into the pclk chains over
-the 12 ns bound of the clock crossings (-17.3 ns at ss, 165 endpoints). The
-same database passes shift-mode setup at every corner with the bound of
-bd50840.
+branches of ``make signoff`` ran in a clean clone of 7a9e759 with the build
+linked in, the ECO, own checks and simulations there and at 5e08313, and the
+sign-off runs and views of both revisions again at f767279; the commits
+between change no stage input. The first sign-off of the base found the
+shift mode's ``scan_en`` paths into the pclk chains over the 12 ns bound of
+the clock crossings (-17.3 ns at ss, 165 endpoints); see below.
 
 ======================================== ================= =================
 figure                                   run 073           run 075
@@ -132,5 +131,6 @@ clock skew between copies (own check)    0.241 (estimate)  0.595 (extracted)
 macro clock against capture (own check)  not measured      -0.212 ns at ss
 ======================================== ================= =================
 
-Both revisions pass routing, DRC, LVS, equiv, rtl, gatesim and IR at
-sign-off, and the scan shift and reset simulations pass on both netlists.
+Both revisions are SIGNOFF OPEN at f767279 (24 and 25 checks passed): they
+pass routing, DRC, LVS, equiv, rtl, gatesim and IR, and the scan shift and
+reset simulations pass on both netlists.
