@@ -199,8 +199,8 @@ side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
 database. The floorplan check reports the listed starting utilization
-(own target `outline`) as open. On a clean clone of commit f9f9e92, `.ci/run`
-(`make ci THREADS=8`) passed all five steps in 8 minutes 56 seconds on a
+(own target `outline`) as open. On a clean clone of commit 403b3e8, `.ci/run`
+(`make ci THREADS=8`) passed all five steps in 6 minutes 37 seconds on a
 15-core AMD EPYC, with the control mutants' bar open in signoff/pending.
 
 | target | what it does |
