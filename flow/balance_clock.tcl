@@ -57,8 +57,9 @@ proc mean_arrival {pins} {
 }
 
 # One delay cell ahead of input pins on one net: the pins move to a new net that the cell drives. The cell
-# starts at the first pin's instance unless a place is given.
-proc insert_clock_delay {iterms master index {location {}}} {
+# starts at the first pin's instance unless a place is given, and joins that instance's group unless a group
+# is given.
+proc insert_clock_delay {iterms master index {location {}} {group {}}} {
   set block [ord::get_db_block]
   set inst [[lindex $iterms 0] getInst]
   set name clock_delay_$index
@@ -75,7 +76,7 @@ proc insert_clock_delay {iterms master index {location {}}} {
   if {$location eq ""} { set location [$inst getLocation] }
   $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
-  set group [$inst getGroup]
+  if {$group eq ""} { set group [$inst getGroup] }
   if {$group ne "NULL"} { $group addInst $cell } else { mark_top_level $cell }
 }
 
@@ -452,12 +453,30 @@ proc macro_capture_arrivals {clock captures} {
   return $arrivals
 }
 
-# The two clock pins of a macro sit at opposite corners, so each gets its own cells, placed beside it.
+# A place just outside the macro's outline, across the edge nearest the pin.
+proc beside_macro {macro box} {
+  set outline [$macro getBBox]
+  set gap [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sides [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
+# The two clock pins of a macro sit at opposite corners, so each gets its own cells, placed beside it. The macro
+# belongs to no group, so its cells join the group of its capture flops, whose fence holds the macro and its
+# edges: as top-level cells they were legalized out of the fence, up to 600 um from the pin, and the global
+# route stage upsized the clkbuf_2 cells that then drove those wires, taking back their delay (run 075).
 proc delay_macro_clocks {clock cell margin max_rounds} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set pins [clock_pins_by_inst $clock]
   set captures [dict create]
+  set capture_group [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set flops [lmap flop [capture_flops $inst] {$flop getName}]
@@ -466,6 +485,11 @@ proc delay_macro_clocks {clock cell margin max_rounds} {
       if {![dict exists $pins $flop]} { utl::error FLW 123 "capture flop $flop behind [$inst getName] is not on $clock" }
     }
     dict set captures [$inst getName] $flops
+    set groups [lsort -unique [lmap flop $flops {[[$block findInst $flop] getGroup]}]]
+    if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+      utl::error FLW 131 "capture flops behind [$inst getName] are not in one group"
+    }
+    dict set capture_group [$inst getName] [lindex $groups 0]
   }
   # The first round puts one cell ahead of each pin that is short and measures what it adds there, since a cell
   # ahead of a macro pin adds more than ahead of a flop's leaf; later rounds add as many as the gap holds.
@@ -489,9 +513,9 @@ proc delay_macro_clocks {clock cell margin max_rounds} {
         }
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 128 "no clock net on $key" }
-        set box [$iterm getBBox]
+        set place [beside_macro $inst [$iterm getBBox]]
         for {set i 0} {$i < $count} {incr i} {
-          insert_clock_delay [list $iterm] $master $::clock_delay_index [list [$box xMin] [$box yMin]]
+          insert_clock_delay [list $iterm] $master $::clock_delay_index $place [dict get $capture_group $name]
           incr ::clock_delay_index
           incr inserted
         }
