@@ -485,7 +485,7 @@ proc delay_macro_clocks {clock cell margin max_rounds} {
       if {![dict exists $pins $flop]} { utl::error FLW 123 "capture flop $flop behind [$inst getName] is not on $clock" }
     }
     dict set captures [$inst getName] $flops
-    set groups [lsort -unique [lmap flop $flops {[[$block findInst $flop] getGroup]}]]
+    set groups [lsort -unique [lmap flop $flops {[$block findInst $flop] getGroup}]]
     if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
       utl::error FLW 131 "capture flops behind [$inst getName] are not in one group"
     }
