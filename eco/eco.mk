@@ -7,7 +7,7 @@ export ECO_OUT
 # FLIGHT REVISION
 # The ECO starts from the base's routed database and extracts the base's parasitics itself.
 # Its log and wall time go beside the flight database; a failed run leaves no database behind.
-$(ECO_OUT)/final.odb: $(FLOW_OUT)/route.odb eco/eco.tcl flow/extract.tcl flow/detours.tcl flow/box_guides.tcl flow/space_ties.tcl $(SETUP) flow/settings/route.tcl flow/settings/detail_route.tcl flow/settings/finish.tcl $(ECO_SDC) flow/groups.tcl
+$(ECO_OUT)/final.odb: $(FLOW_OUT)/route.odb eco/eco.tcl flow/extract.tcl flow/detours.tcl flow/box_guides.tcl flow/space_ties.tcl $(SETUP) flow/settings/route.tcl flow/settings/detail_route.tcl flow/settings/finish.tcl $(ECO_SDC) flow/groups.tcl eco/held_wires.tcl
 	@mkdir -p $(ECO_OUT)
 	@rm -f $@
 	@start=$$(date +%s); ECO_BASE=$(FLOW_OUT) $(OPENROAD) eco/eco.tcl > $(ECO_OUT)/eco.log 2>&1; status=$$?; \

@@ -6,6 +6,7 @@ source flow/groups.tcl
 source flow/space_ties.tcl
 source flow/detours.tcl
 source flow/box_guides.tcl
+source eco/held_wires.tcl
 set base $::env(ECO_BASE)
 set out $::env(ECO_OUT)
 set_thread_count $::env(THREADS)
@@ -48,8 +49,13 @@ utl::info FLW 83 "base worst setup slack [format %.3f [sta::time_sta_ui $base_se
 # FROZEN CELLS
 # The clock network, the macros and the refill stages must not change. The resizer leaves a don't-touch net alone,
 # so every clock net is marked. Cells are not marked, since the resizer stops (RSZ-3006) on a net with a don't-touch
-# load, such as an enable into a clock gate or the scan enable into a refill flop: each clock driver and refill
-# flop keeps its master here and gets it back after repair, and legalization leaves unchanged cells in place.
+# load, such as an enable into a clock gate or the scan enable into a refill flop: each cell on a clock net, driver
+# or sink, and each refill flop keeps its master here and gets it back after repair, and legalization leaves
+# unchanged cells in place. A resized flop would change its clock net's pins, whose wire must then be routed again
+# (run 075's flight: 49 flops resized, 42 clock nets routed again), so no flop or latch master is offered to the
+# repair.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
+  */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*}]
 set frozen {}
 set frozen_masters [dict create]
 foreach net [$block getNets] {
@@ -58,9 +64,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend frozen $net
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { dict set frozen_masters [$iterm getInst] [[$iterm getInst] getMaster] }
-  }
+  foreach iterm [$net getITerms] { dict set frozen_masters [$iterm getInst] [[$iterm getInst] getMaster] }
 }
 foreach group {refill_north refill_south} {
   foreach inst [[$block findGroup $group] getInsts] { dict set frozen_masters $inst [$inst getMaster] }
@@ -189,30 +193,26 @@ utl::info FLW 88 "[dict size $touched] nets touched, $destroyed routed wires des
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # DETAILED ROUTE AND ANTENNAS
-# The clock nets keep the base's wires, since the clock tree is frozen. Every other signal wire is destroyed and
-# routed again from the guides: in the repair stage's trials of run 070, routes among kept signal wires took more
-# than an hour each and did not all end clean, while a route of every signal wire from the guides ended clean in
-# 22 iterations in run 069's flight. Extraction runs in a session of its own, because in this one it ordered the
-# base's wires and the router then stopped on wires that it read as non-orthogonal (DRT-1010, run 070). Antennas
-# are checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in each of its five
-# iterations in run 040's ECO (GRT-0121: one iteration only with that source).
-set rerouted 0
-set clock_wires 0
+# Only the touched nets are routed again. The clock nets that the ECO does not touch are held fixed, so that the
+# router neither rips up nor patches them: with every signal wire routed again from the guides, run 075's flight
+# changed 211 such clock wires in its detailed route. Extraction runs in a session of its own, because in this one
+# it ordered the base's wires and the router then stopped on wires that it read as non-orthogonal (DRT-1010, run
+# 070). Antennas are checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in
+# each of its five iterations in run 040's ECO (GRT-0121: one iteration only with that source).
+suppress_message ODB 62
+set clock_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-    incr clock_wires
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} { lappend clock_nets $net }
 }
-utl::info FLW 85 "$rerouted signal wires destroyed and routed again from the guides, $clock_wires clock wires kept"
+set held [hold_wires $clock_nets]
+utl::info FLW 85 "[dict size $held] clock wires held fixed, [dict size $touched] touched nets routed again"
 # As in the route stage, nets that the global route left through a macro or took far round congestion get guides
 # that clear the macros. Run 069's flight was routed without them (setup -5.08 ns, 1,052 transition misses).
 box_guides_through_macros $through_depth
 box_guides_detoured $detour_ratio $detour_extra
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+utl::info FLW 144 "[release_wires $held] clock wires given back as in the base"
 check_antennas -report_file $out/eco_antenna.rpt
 
 # FILL

@@ -11,7 +11,7 @@ set clock_leaf_rounds 8
 set clock_leaf_tolerance 0.04       ;# a leaf's mean this far from the target gets its last cell changed
 set clock_late_tolerance 0.1        ;# a gate's flops this far after the branches move one level up
 set clock_macro_cell sky130_fd_sc_hd__clkbuf_2
-set clock_macro_margin 0.30         ;# macro clock pins after their capture flops at ss on placement estimates: the extraction read them up to 0.15 ns earlier (run 075), and a later macro clock only adds to the din and addr setup paths (-1.83 ns at sign-off), whose capture it is
+set clock_macro_margin 0.30         ;# macro clock pins after their capture flops at ss, on placement estimates (run 075: the extraction read up to 0.15 ns less)
 set clock_macro_rounds 6
 
 # REPAIR AFTER THE TREE
