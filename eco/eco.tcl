@@ -69,7 +69,7 @@ foreach net [$block getNets] {
 foreach group {refill_north refill_south} {
   foreach inst [[$block findGroup $group] getInsts] { dict set frozen_masters $inst [$inst getMaster] }
 }
-utl::info FLW 86 "[llength $frozen] clock nets marked, [dict size $frozen_masters] clock drivers and refill flops kept"
+utl::info FLW 86 "[llength $frozen] clock nets marked, [dict size $frozen_masters] cells on clock nets and refill flops kept"
 
 # BASE SNAPSHOT
 proc cell_state {inst} {
@@ -111,7 +111,7 @@ dict for {inst master} $frozen_masters {
     incr restored
   }
 }
-utl::info FLW 89 "$restored clock drivers and refill flops given their master back"
+utl::info FLW 89 "$restored cells on clock nets and refill flops given their master back"
 
 # LEGALIZATION
 # Cells the repair left alone are locked, so only new and resized cells move.
