@@ -227,29 +227,30 @@ under 8% of cell area. We make it as an ECO on the base's routed database
 
 - It extracts the base's parasitics at both corners with sign-off's rules,
   in a session of its own (flow/extract.tcl), then repairs transition and
-  hold under the flight constraints and setup last. Setup is held where the
+  hold under the flight constraints and then setup, and last transition
+  again on placement estimates, since the resizer reads the nets that it
+  makes as unloaded on an extraction (EST-0027). Setup is held where the
   base left it: on a base that meets setup every endpoint is repaired to
   zero slack, and on one that misses it only endpoints that fall below the
   base's worst slack are repaired, so that the ECO does not take over the
   base's closure.
-- The clock nets are marked don't-touch, and the macros are fixed. The clock
-  drivers and the refill flops keep their masters and get them back if the
-  repair resized one (marking them stopped the resizer, RSZ-3006). Cells
-  that the repair left alone are locked while the new and resized cells are
-  legalized, and tie cells then keep a free site on each side.
-- Nets whose pins changed or moved lose their wires and are routed again
-  globally, with the flow's limit of eight rip-up passes; nets that the
-  global route takes through a macro or far round congestion get guides
-  clear of the macros, as in the route stage. The detailed router then
-  routes them among the base's wires, followed by an antenna check and
-  fill. Until run 070 the ECO extracted in the session of its route, and
-  the router stopped on wires it read as non-orthogonal (DRT-1010, in the
-  ECOs of runs 025, 028, 040, 049 and 056), so every signal wire was
-  destroyed and routed again from the guides. The repair stage's trials in
-  run 070 traced the stop to that extraction (runs/post-route-repair.rst).
-  An ECO that keeps the base's wires has not yet run in a full build.
-  Antennas are not repaired in the ECO: jumper repair on a detailed route
-  made no progress in run 040's ECO.
+- The clock nets are marked don't-touch, and the macros are fixed. No flop
+  or latch master is offered to the repair, and every cell on a clock net,
+  driver or sink, and every refill flop keeps its master and gets it back if
+  the repair resized one (marking the cells stopped the resizer, RSZ-3006),
+  so that no clock net's pins change. Cells that the repair left alone are
+  locked while the new and resized cells are legalized, and tie cells then
+  keep a free site on each side.
+- Only nets whose pins changed or moved lose their wires; they are routed
+  again globally, with the flow's limit of eight rip-up passes, and nets that
+  the global route takes through a macro or far round congestion get guides
+  clear of the macros, as in the route stage. Every other net keeps the
+  base's wires. For the detailed route the clock wires are re-encoded as
+  fixed, so that the router routes round them and never rips them up, and
+  each is given back entry for entry afterwards (eco/held_wires.tcl); the
+  own check ``frozen_cells`` compares every clock wire with the base's. An
+  antenna check and fill follow. Antennas are not repaired in the ECO:
+  jumper repair on a detailed route made no progress in run 040's ECO.
 
 At most 4% of the base's cells may be added, resized or moved. The outline,
 pins, ports, clock tree and logic are held to the base's final database by

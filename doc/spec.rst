@@ -913,7 +913,7 @@ in its own copy. Its capture takes dout at the rising edge at which the model
 drives dout unknown one time unit later. The Liberty has no arc from that edge,
 so static timing does not check this hold, and the capture flops must not be
 clocked later than the macro. The clock balance delays each macro's clock pins
-until they are 0.10 ns later than the latest flop that takes its dout, at ss on
+until they are 0.30 ns later than the latest flop that takes its dout, at ss on
 the placement estimate, and the own check ``capture_clock`` measures the margin
 at each corner on the routed database's extraction. The SRAM address and mask pins allow 0.04 ns of transition,
 which no cell meets at ss. They are listed as macro pins in the signoff

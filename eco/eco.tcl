@@ -88,7 +88,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Transition first, then hold with the flight uncertainty, and setup last so that the ss slack is kept.
+# Transition first, then hold with the flight uncertainty, and setup so that the ss slack is kept, all on the base's
+# extraction; then transition again on placement estimates.
 remove_fillers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -99,6 +100,12 @@ global_route -start_incremental -congestion_iterations $congestion_iterations
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin [sta::time_sta_ui $eco_setup_margin]
 repair_timing -setup -setup_margin [sta::time_sta_ui $eco_setup_margin] -skip_buffer_removal
+# The resizer has no extracted figures for the nets that it makes and reads them as unloaded (EST-0027): in a trial
+# on run 075's base, a clkbuf_1 that it put at a miss port's root drove 1,100 um at a 7.5 ns transition, and setup
+# on the flight's extraction read -6.48 ns. A last transition round on placement estimates, which cover the new
+# nets too, took that trial to -2.37 ns (base -2.14 ns on the same reading).
+estimate_parasitics -placement
+repair_design
 assign_new_cells
 
 # The marks set above are taken off once repair is done, and frozen cells that the repair resized get their master
