@@ -202,7 +202,8 @@ global_route -end_incremental -allow_congestion -congestion_iterations $congesti
 # DETAILED ROUTE AND ANTENNAS
 # Only the touched nets are routed again. The clock nets that the ECO does not touch are held fixed, so that the
 # router neither rips up nor patches them: with every signal wire routed again from the guides, run 075's flight
-# changed 211 such clock wires in its detailed route. Extraction runs in a session of its own, because in this one
+# changed 211 such clock wires in its detailed route. A clock wire that passes within 1 um of a changed cell stays
+# free, since the router leaves a short between two fixed shapes, such as a held via and a resized cell's pin. Extraction runs in a session of its own, because in this one
 # it ordered the base's wires and the router then stopped on wires that it read as non-orthogonal (DRT-1010, run
 # 070). Antennas are checked, not repaired: jumper repair on a detailed route found the same 2,698 violations in
 # each of its five iterations in run 040's ECO (GRT-0121: one iteration only with that source).
@@ -212,8 +213,14 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} { lappend clock_nets $net }
 }
-set held [hold_wires $clock_nets]
-utl::info FLW 85 "[dict size $held] clock wires held fixed, [dict size $touched] touched nets routed again"
+set changed_cells {}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend changed_cells $inst }
+}
+lassign [clock_nets_clear_of $clock_nets $changed_cells [expr {round(1.0 * [$block getDbUnitsPerMicron])}]] clear near
+set held [hold_wires $clear]
+utl::info FLW 85 "[dict size $held] clock wires held fixed, [llength $near] left free beside changed cells, [dict size $touched] touched nets routed again"
 # As in the route stage, nets that the global route left through a macro or took far round congestion get guides
 # that clear the macros. Run 069's flight was routed without them (setup -5.08 ns, 1,052 transition misses).
 box_guides_through_macros $through_depth

@@ -90,3 +90,58 @@ proc release_wires {held} {
   if {$differ} { utl::error FLW 143 "$differ held wires differ from the base after their release" }
   return [dict size $held]
 }
+
+# Clock nets whose wires pass within the margin of a changed cell, on any layer, and the rest. A held wire over
+# a resized or new cell can meet its pins, and the router, which checks no fixed shape against another, leaves
+# that short in place (run 076's first flight: four shorts on vias and met1 over resized cells). Such a net keeps
+# its wire unfixed, and the router may mend it. Returns {held released}.
+proc clock_nets_clear_of {nets cells margin} {
+  set bin 20000
+  set boxes [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set held {}
+  set released {}
+  foreach net $nets {
+    set near 0
+    set last {}
+    foreach operation [wire_operations $net] {
+      switch [lindex $operation 0] {
+        path { set last {} }
+        point - point_ext {
+          set here [lrange $operation 1 2]
+          if {$last eq ""} { set last $here }
+          lassign $last ax ay
+          lassign $here bx by
+          set sx0 [expr {min($ax, $bx)}]
+          set sx1 [expr {max($ax, $bx)}]
+          set sy0 [expr {min($ay, $by)}]
+          set sy1 [expr {max($ay, $by)}]
+          for {set gx [expr {$sx0 / $bin}]} {$gx <= $sx1 / $bin && !$near} {incr gx} {
+            for {set gy [expr {$sy0 / $bin}]} {$gy <= $sy1 / $bin && !$near} {incr gy} {
+              if {![dict exists $boxes $gx,$gy]} continue
+              foreach box [dict get $boxes $gx,$gy] {
+                lassign $box x0 y0 x1 y1
+                if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} { set near 1; break }
+              }
+            }
+          }
+          set last $here
+        }
+      }
+      if {$near} break
+    }
+    if {$near} { lappend released $net } else { lappend held $net }
+  }
+  return [list $held $released]
+}
