@@ -447,13 +447,13 @@ a change that the plan asked for and that the macro model rules out.
        timing cannot see a capture clock that arrives after the macro's.
      - major
      - The capture flops must be clocked no later than their macro. The
-       clock balance delays each macro clock pin until it is 0.10 ns after
-       the latest capture flop at ss on the placement estimate, and the own
-       check ``capture_clock`` measures the margin at ss, tt and ff on the
-       routed database's extraction.
-     - ``capture_clock`` (open: run 075's global route stage upsized the
-       delay cells of copy 2's macro pins, which the fences had placed up to
-       680 um away, and its estimate read -0.095 ns at ss)
+       clock balance delays each macro clock pin, by cells beside the pin in
+       its copy's fence, until it is 0.30 ns after the latest capture flop at
+       ss on the placement estimate, and the own check ``capture_clock``
+       measures the margin at ss, tt and ff on the routed database's
+       extraction.
+     - ``capture_clock`` (open: -0.002 ns at ss on copy 1 in run 076, whose
+       extraction clocks the capture flops 0.61 ns later than the estimate)
    * - 40
      - Request stages 2 and 3 and the own capture are not voted, against the
        requirements' rule that every state flop loads the voted next value.

@@ -13,16 +13,16 @@ flight stepping's tighter hold and transition limits, with the same outline,
 pins, macros, clock tree and function.
 
 No revision is signed off yet. Release 1.0 (run 053, ``make signoff`` of
-commit e897b0b from a clean clone) is the tagged pair. Run 075
-(runs/root-change.rst: the flow from commit 102b1d0 in a clean clone, with
-the RTL of 116c224) is the newest pair. Routing, DRC and LVS pass at
-sign-off in both revisions. The base misses setup by 2.16 ns and the flight
-by 4.39 ns; both fail their antenna and electrical checks, the control
+commit e897b0b from a clean clone) is the tagged pair. Run 076
+(runs/macro-clock-held-wires.rst: the stages from the clock tree to GDS from
+commit c028aaf in a clean clone, with the RTL of 116c224) is the newest pair.
+Routing, DRC and LVS pass at sign-off in both revisions, and both miss
+setup by 1.90 ns. Both fail their antenna and electrical checks, the control
 mutants and clock slew on 3 pins. Both netlists pass sign-off's netlist
-checks, and hold passes at every corner in both. The own capture's flops
-are clocked up to 0.242 ns after copy 2's macros at ss (own check
-``capture_clock``), which the dout hold forbids. The items below give
-earlier runs' figures where they say so.
+checks, and hold passes at every corner in both. In the base the own
+capture's flops are clocked 2 ps after copy 1's macros at ss (own check
+``capture_clock``), which the dout hold forbids; the flight passes that
+check by 3 ps. The items below give earlier runs' figures where they say so.
 Every figure below comes from the constraints and limits that the block is
 built to, unless a run is named.
 
@@ -267,23 +267,20 @@ and resized cells.
 Open items
 ----------
 
-- Neither revision has passed sign-off. In run 075 both route clean, pass
-  DRC and LVS, and miss setup (base -2.16 ns, flight -4.39 ns); the base's
-  global route overflows by 3,215 after the tree, which the detailed router
-  resolves, and the stripe cuts carry 71.0% and 70.0% of their tracks
-  against 70%. The figures and causes stand in signoff/pending and
-  runs/root-change.rst.
-- The flight ECO of run 075 changed 2.07% of the instances and held the
-  frozen cells, but 253 of the base's clock wires differ in it, and 1,159
-  pins are over its 1.0 ns transition limit at ss. The ECO keeps the
-  untouched clock nets' wires and routes every other signal wire again.
+- Neither revision has passed sign-off. In run 076 both route clean, pass
+  DRC and LVS, and miss setup by 1.90 ns. The flight changes 2.16% of the
+  instances and 15 of the base's 2,007 clock wires, and has 1,187 pins over
+  its 1.0 ns transition limit at ss. The base's global route overflows by
+  3,277 after the tree, which the detailed router resolves, and the stripe
+  cuts carry 71.0% and 70.0% of their tracks against 70%. The figures and causes stand in signoff/pending and
+  runs/macro-clock-held-wires.rst.
 - In the shift mode, ``scan_en`` into the pclk chains misses the 12 ns
-  crossing bound by 17.3 ns at ss (signoff/pending).
-- The own check reads 0.572 ns of clock skew between branches on run
-  075's extracted base (0.241 ns on placement estimates in run 073), and
-  sign-off's port skew passes. Clock slew is 158.37 ps at tt on 3 pins in
-  both revisions of run 075.
-- Antennas: 399 nets over the ratio in run 075's base and 414 in its flight.
+  crossing bound by 17.13 ns at ss (signoff/pending).
+- The own check reads 0.562 ns of clock skew between branches on run 076's
+  extracted base (0.241 ns on placement estimates in run 073), and
+  sign-off's port skew passes. Clock slew is 152.37 ps at tt on 3 pins in
+  the base of run 076 and 153.37 ps in its flight.
+- Antennas: 414 nets over the ratio in run 076's base and 433 in its flight.
 - The timing models are written from the func SDC, whose
   ``set_driving_cell`` on the clock ports counts into every arc of the model.
 - Static IR drop is 0.209% in run 053's base with met4 straps at 217.12 um.

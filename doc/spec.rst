@@ -1209,13 +1209,13 @@ trace calls for.
 Open points
 -----------
 
-- The RTL of commit 116c224 has 1,000 voted bits a copy. Run 075 built it
+- The RTL of commit 116c224 has 1,000 voted bits a copy. Run 076 built it
   to GDS: the stripe cuts carry 71.0% and 70.0% of their usable tracks by
   this specification's count, against 70%, and the global route overflows by
-  3,215 after the tree, which the detailed route resolves.
-- The macro clock pins of copy 2 arrive up to 0.242 ns before its latest
-  capture flop in run 075 (own check ``capture_clock``): the balance's delay
-  cells sit in the copy's fence far from the pins, and the global route
-  stage upsizes some of them.
+  3,277 after the tree, which the detailed route resolves.
+- The macro clock pins of copy 1 arrive 2 ps at ss before its latest
+  capture flop in run 076 (own check ``capture_clock``): the balance's
+  0.30 ns margin on the placement estimate was not enough where the
+  extraction clocks the capture flops 0.61 ns later than the estimate.
 - The outline was sized at cb6fb20 for a larger netlist; the current one
-  starts at 44.87% utilization in it, against 46% +-1 (run 075).
+  starts at 44.87% utilization in it, against 46% +-1 (run 076).

@@ -22,7 +22,7 @@ slack is the ECO's own report after its route, on placement parasitics.
 Runs 070 and 071 give the repair stage's slack after its timing repair, on
 the extracted route with estimates for the nets that it changed (run 070:
 its third trial), and the DRC column the detailed router's count where the
-run was stopped. The TNS of runs 073 and 075 is sign-off's sum over the
+run was stopped. The TNS of runs 073, 075 and 076 is sign-off's sum over the
 failing endpoints at ss.
 
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
@@ -106,4 +106,6 @@ run stage        source                       WNS (ns) TNS (ns) hold  overflow D
 074 antennas     run 073's route, diodes      --       --       --    --       --      --         clock-drivers.rst
 075 sign-off     102b1d0 clean, queue marks   -2.16    -918     +0.07 3,215    0       0.674      root-change.rst
 075 flight ECO   run 075's base, 102b1d0      -4.39    -897     +0.06 --       0       --         root-change.rst
+076 sign-off     c028aaf clean, held wires    -1.90    -762     +0.10 3,277    0       0.667      macro-clock-held-wires.rst
+076 flight ECO   run 076's base, 13c5511      -1.90    -713     +0.08 --       0       --         macro-clock-held-wires.rst
 === ============ ============================ ======== ======== ===== ======== ======= ========== ======================
