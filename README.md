@@ -67,7 +67,7 @@ with 5% OCV and propagated clocks.
 | target | specification | base: measured | run | flight: measured | run |
 |---|---|---|---|---|---|
 | core clock at ss 1.60 V 100 C with OCV | 12.0 ns, setup slack >= 0 | -1.90 ns at sign-off (1,237 of 11,025 endpoints, -762 ns in all), from a stage-3 flop of copy 0 into a chunk flag of copy 2's queue-entry vote; output setup -1.02 ns (32 of 370); the flow's view -1.859 ns at global route (run 075: -2.16 ns at sign-off) | 076 | -1.90 ns (1,148 endpoints, -713 ns in all), from a flop of copy 0's own capture into a chunk flag of copy 1's held-response vote; output setup -1.03 ns (run 075: -4.39 ns) | 076 |
-| hold | slack >= 0 at ff and tt | passes at every corner, worst +0.100 ns at ff | 076 | passes with 60 ps at every corner, worst +0.079 ns at ff | 076 |
+| hold | slack >= 0 at ff and tt | passes at every corner, worst +0.100 ns at ff; the own capture's hold at the SRAM dout, which static timing cannot see, misses by 2 ps (next row) | 076 | passes with 60 ps at every corner, worst +0.079 ns at ff | 076 |
 | own capture hold at the SRAM dout | capture flops clocked no later than their macro (specification, Timing budgets) | fails by 2 ps: copy 1's macro clock pins arrive 0.002 ns at ss before its latest capture flop (+0.037 ns at tt, +0.055 ns at ff; copies 0 and 2 +0.139 and +0.269 ns at ss; own check `capture_clock`, listed) | 076 | passes by 3 ps: copy 1 +0.003 ns at ss, +0.040 ns at tt, +0.056 ns at ff (own check) | 076 |
 | hold uncertainty | 40 ps; flight 60 ps | in the flow's SDC and the base limits | -- | in the flight SDC and the flight's own locked limits | -- |
 | APB clock, scan shift | 20.0 ns, 40.0 ns | `scan_en` is now timed in the shift mode, and its paths into the pclk chains miss the clock crossings' 12 ns bound by 17.13 ns at ss (165 endpoints; tool: sign-off's sdc check caps `set_max_delay` at 12 ns in every mode, tried again on 1.6d, listed); every other shift-mode path passes; the scan shift simulation passes through every chain | 076 | as the base (-17.13 ns); the scan shift simulation passes | 076 |
@@ -212,10 +212,10 @@ side by side: the sign-off function checks on the RTL (lock, design, bench,
 coverage, mutants) and the upset tests, and the flow through global
 placement with the floorplan check and the early sign-off run on the placed
 database. The floorplan check reports the listed starting utilization
-(own target `outline`) as open. On a clean clone of commit 13c5511, `.ci/run`
-(`make ci THREADS=8`) passed all five steps in 7 minutes 59 seconds on a
-15-core AMD EPYC, beside the flight ECO of run 076, with the control
-mutants' bar open in signoff/pending.
+(own target `outline`) as open. On a clean clone of commit 261e1a2, `.ci/run`
+(`make ci THREADS=8`) passed all five steps in 6 minutes 46 seconds on a
+15-core AMD EPYC, with the control mutants' bar open in signoff/pending
+(and on 13c5511 in 7 minutes 59 seconds, beside the flight ECO of run 076).
 
 | target | what it does |
 |---|---|
