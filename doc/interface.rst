@@ -145,7 +145,7 @@ An invalidation by ASID or all, and one by VA whose VPN[19:16] region may
 hold a cached megapage piece, visits all 256 sets and is answered within 300
 cycles of acceptance at the reset scrub rate when no walk is in progress. An
 invalidation by VA elsewhere is answered 9 cycles after acceptance when no walk
-is in progress.
+is in progress, or up to 6 cycles later when a scrub visit starts during it.
 
 Timing and throughput
 ~~~~~~~~~~~~~~~~~~~~~

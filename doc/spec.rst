@@ -401,10 +401,10 @@ invalidation reaches stage 3 and set again for each piece that the sweep keeps,
 and a piece filled during the sweep marks its region as usual. Clearing at the
 end instead would lose the mark of a piece filled into a set already swept.
 
-An invalidation by VA outside a marked region is answered about 9 cycles after
-acceptance when no walk is in progress. A sweep takes 256 slots and about 270
-cycles when no fill or scrub slot interrupts it, within the interface note's
-300.
+An invalidation by VA outside a marked region visits only its own set; the
+interface note (Invalidation) gives its answer time. A sweep takes 256 slots
+and about 270 cycles when no fill or scrub slot interrupts it, within the
+interface note's 300.
 
 
 Scrubber
